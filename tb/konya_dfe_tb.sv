@@ -550,9 +550,15 @@ module konya_dfe_tb;
     end
   endtask
 
+  // The outputs are defined from the first reset on: a netlist started from random register values
+  // may toggle out_clk and out_symbol before it.
+  bit reset_done = 1'b0;
+  always @(posedge rst_n)
+    reset_done = 1'b1;
+
   // In test mode every clock gate is open and the datapath runs free, so only functional mode sends symbols
   always @(posedge out_clk) begin
-    if (rst_n && !finished && !test_mode) begin
+    if (rst_n && reset_done && !finished && !test_mode) begin
       if ((^{out_valid, out_sync, out_symbol}) === 1'bx)
         fail("output port unknown after reset");
       else if (out_valid)
