@@ -138,6 +138,98 @@ foreach net_name {VDD VSS} {
 }
 puts "removed $removed grid shapes over pads other than core supply pads"
 
+# VDD PAD STRAPS
+# In the kit's core supply pads the rail nearest the core is vss; the vdd rail
+# lies behind it, under the pad's own TopMetal2 bar. The grid generator ties
+# the ring to the nearest rail only, which left every VDD pad without a strap
+# of its own and the VDD ring fed through the pad ring's rails (31 mV of drop
+# at the ring at 1.25 times the virus power, against 11 mV on VSS). Each VDD
+# pad gets a TopMetal2 strap as wide as its bar, from the bar across the VDD
+# ring. Where the ring side runs on TopMetal1 (east and west), arrays of the
+# grid's own 14 by 20 um TopVia2 via join them, 20 um apart.
+set vdd_net [$block findNet VDD]
+set ring_boxes {}
+foreach swire [$vdd_net getSWires] {
+  foreach sbox [$swire getWires] {
+    if {![$sbox isVia] && [$sbox getWireShapeType] eq "RING"} {
+      lappend ring_boxes $sbox
+    }
+  }
+}
+set ring_via NULL
+foreach via [$block getVias] {
+  if {[$via getName] eq "via6_7_14000_20000_10_7_1960_1960"} {
+    set ring_via $via
+  }
+}
+if {$ring_via eq "NULL"} {
+  error "the grid has no 14 by 20 um TopVia2 via to join the VDD pad straps to the ring"
+}
+set core_box [$block getCoreArea]
+set strap_wire [odb::dbSWire_create $vdd_net ROUTED]
+set vdd_straps 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sg13g2_IOPadVdd"} continue
+  set bar NULL
+  foreach shape [[$inst findITerm vdd] getGeometries] {
+    lassign $shape layer rect
+    if {[$layer getName] eq "TopMetal2" && [um [$rect dx]] * [um [$rect dy]] > 500.0} {
+      set bar $rect
+    }
+  }
+  if {$bar eq "NULL"} {
+    error "[$inst getName] has no TopMetal2 vdd bar"
+  }
+  set pad_box [$inst getBBox]
+  if {[$pad_box xMax] <= [$core_box xMin]} {
+    set side west
+  } elseif {[$pad_box xMin] >= [$core_box xMax]} {
+    set side east
+  } elseif {[$pad_box yMax] <= [$core_box yMin]} {
+    set side south
+  } else {
+    set side north
+  }
+  # The ring segment on this side is the one between the pad and the core.
+  set segment NULL
+  foreach sbox $ring_boxes {
+    set horizontal [expr {[$sbox getDX] > [$sbox getDY]}]
+    switch $side {
+      west  {set fits [expr {!$horizontal && [$sbox xMax] <= [$core_box xMin] && [$sbox xMin] >= [$pad_box xMax]}]}
+      east  {set fits [expr {!$horizontal && [$sbox xMin] >= [$core_box xMax] && [$sbox xMax] <= [$pad_box xMin]}]}
+      south {set fits [expr {$horizontal && [$sbox yMax] <= [$core_box yMin] && [$sbox yMin] >= [$pad_box yMax]}]}
+      north {set fits [expr {$horizontal && [$sbox yMin] >= [$core_box yMax] && [$sbox yMax] <= [$pad_box yMin]}]}
+    }
+    if {$fits} {
+      set segment $sbox
+    }
+  }
+  if {$segment eq "NULL"} {
+    error "no VDD ring segment between [$inst getName] and the core"
+  }
+  switch $side {
+    west  {set strap [list [$bar xMin] [$bar yMin] [$segment xMax] [$bar yMax]]}
+    east  {set strap [list [$segment xMin] [$bar yMin] [$bar xMax] [$bar yMax]]}
+    south {set strap [list [$bar xMin] [$bar yMin] [$bar xMax] [$segment yMax]]}
+    north {set strap [list [$bar xMin] [$segment yMin] [$bar xMax] [$bar yMax]]}
+  }
+  odb::dbSBox_create $strap_wire $topmetal2 {*}$strap STRIPE
+  if {$side in {west east}} {
+    set via_x [expr {([$segment xMin] + [$segment xMax]) / 2}]
+    set via_pitch [dbu 20.0]
+    set vias [expr {int(floor(([$bar dy]) / double($via_pitch)))}]
+    set via_y0 [expr {([$bar yMin] + [$bar yMax]) / 2 - ($vias - 1) * $via_pitch / 2}]
+    for {set i 0} {$i < $vias} {incr i} {
+      odb::dbSBox_create $strap_wire $ring_via $via_x [expr {$via_y0 + $i * $via_pitch}] STRIPE
+    }
+  }
+  incr vdd_straps
+}
+puts "VDD straps on $vdd_straps pads"
+if {$vdd_straps != 6} {
+  error "VDD straps on $vdd_straps pads, expected 6"
+}
+
 # SUPPLY PINS
 # VDD and VSS enter only at the core supply pads, on each pad's supply bar on
 # its highest layer, so a drop analysis is fed from those pads alone.
