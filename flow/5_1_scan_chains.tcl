@@ -374,8 +374,7 @@ foreach bterm [$block getBTerms] {
 }
 set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 estimate_parasitics -placement
-repair_design
-
+repair_design {*}$repair_design_args
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -55,7 +55,7 @@ global_placement {*}$placement_args
 repair_tie_fanout -separation 5 sg13g2_tielo/L_LO
 repair_tie_fanout -separation 5 sg13g2_tiehi/L_HI
 estimate_parasitics -placement
-repair_design
+repair_design {*}$repair_design_args
 estimate_parasitics -placement
 repair_timing -setup -skip_pin_swap
 

@@ -1,4 +1,5 @@
 source flow/settings.tcl
+source flow/test_controls.tcl
 set_thread_count $thread_count
 
 foreach corner {slow fast} {
@@ -123,7 +124,8 @@ while {$merged} {
 # Each region gets one tap buffer at the centre of its sinks, fed from the
 # pad net. The tap drives a copy of every clock gate that has sinks in the
 # region and one leaf buffer for the ungated sinks, which stands in for the
-# gate's delay.
+# gate's delay. New nets end in _net, since a net that shares its name with an
+# instance makes the parasitics file ambiguous.
 set tap_master [$db findMaster $cts_tap_buffer]
 set leaf_master [$db findMaster $cts_leaf_buffer]
 set regions [lsort -integer -unique [lmap key [dict keys $groups] {lindex $key 1}]]
@@ -139,7 +141,7 @@ foreach region $regions {
   lassign [centroid $sinks] x y
   place_at $tap $x $y
   [$tap findITerm A] connect $core_net
-  set tap_net [odb::dbNet_create $block clock_tap_$region]
+  set tap_net [odb::dbNet_create $block clock_tap_${region}_net]
   $tap_net setSigType CLOCK
   [$tap findITerm X] connect $tap_net
   dict set taps $region $tap_net
@@ -172,7 +174,7 @@ foreach key [lsort [dict keys $groups]] {
     set leaf [odb::dbInst_create $block $leaf_master clock_leaf_$region]
     place_at $leaf $x $y
     [$leaf findITerm A] connect $tap_net
-    set leaf_net [odb::dbNet_create $block clock_leaf_$region]
+    set leaf_net [odb::dbNet_create $block clock_leaf_${region}_net]
     $leaf_net setSigType CLOCK
     [$leaf findITerm X] connect $leaf_net
     foreach sink $sinks {
@@ -236,7 +238,7 @@ foreach iterm [$bus_net getITerms] {
     set drive [odb::dbInst_create $block $leaf_master [$inst getName]_drive]
     lassign [$inst getLocation] x y
     place_at $drive $x $y
-    set drive_net [odb::dbNet_create $block [$inst getName]_drive]
+    set drive_net [odb::dbNet_create $block [$inst getName]_drive_net]
     $drive_net setSigType CLOCK
     $iterm disconnect
     [$drive findITerm A] connect $bus_net
@@ -255,7 +257,7 @@ set leaf [odb::dbInst_create $block $leaf_master clock_leaf_bus]
 lassign [centroid $bus_direct] x y
 place_at $leaf $x $y
 [$leaf findITerm A] connect $bus_net
-set leaf_net [odb::dbNet_create $block clock_leaf_bus]
+set leaf_net [odb::dbNet_create $block clock_leaf_bus_net]
 $leaf_net setSigType CLOCK
 [$leaf findITerm X] connect $leaf_net
 set bus_sinks {}
@@ -308,6 +310,62 @@ clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
 foreach mode $modes {
   sta::set_cmd_scene [sta::find_scene ${mode}_slow]
   set_propagated_clock [all_clocks]
+}
+
+# FANOUT
+# The tree builder lets the top buffer of a small subtree drive up to 32
+# others, and Liberty's limit of 8 binds clock nets too. Such loads are split
+# in order of place into groups of eight, each behind a buffer of its own.
+set fanout_split 0
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ([$net getSigType] ne "CLOCK" && ![string match clkbuf_* [[$driver getInst] getName]])} continue
+  while 1 {
+    set loads [lmap iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      lassign [[$iterm getInst] getLocation] x y
+      list $iterm $x $y
+    }]
+    if {[llength $loads] <= $cts_cluster_size} break
+    set loads [lsort -integer -index 1 [lsort -integer -index 2 $loads]]
+    for {set first 0} {$first < [llength $loads]} {incr first $cts_cluster_size} {
+      set group [lrange $loads $first [expr {$first + $cts_cluster_size - 1}]]
+      set pins [lmap entry $group {
+        set iterm [lindex $entry 0]
+        get_pins [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]
+      }]
+      set x [expr {[tcl::mathop::+ {*}[lmap entry $group {lindex $entry 1}]] / [llength $group]}]
+      set y [expr {[tcl::mathop::+ {*}[lmap entry $group {lindex $entry 2}]] / [llength $group]}]
+      set name clock_split_$fanout_split
+      insert_buffer -buffer_cell $cts_sink_buffer -load_pins $pins -location [list [um $x] [um $y]] \
+        -buffer_name $name -net_name $name
+      [[lindex $group 0 0] getNet] setSigType CLOCK
+      incr fanout_split
+    }
+  }
+}
+puts "$fanout_split buffers split clock nets over a fanout of $cts_cluster_size"
+
+# TEST CLOCK INPUT OF THE BUS CLOCK MUX
+# In test_mode the bus tree hangs below its mux, a whole tree deeper than the
+# core sinks. The mux's test input is fed straight from the pad net, ahead of
+# the core tree, by a buffer of its own beside the mux, and balancing then
+# brings the bus tree up to the core tree. In func that input is disabled, so
+# the bus tree does not change. The divided tree is small and stays on the
+# core tree.
+set root_net [[[$block findInst u_pad_core_clk] findITerm p2c] getNet]
+foreach mux {u_core.u_in_clock_mux.u_cell} {
+  set inst [$block findInst $mux]
+  set pin [$inst findITerm A1]
+  set feed [odb::dbInst_create $block [$db findMaster $cts_tap_buffer] ${mux}_test_feed]
+  lassign [$inst getLocation] x y
+  place_at $feed $x $y
+  set feed_net [odb::dbNet_create $block ${mux}_test_feed_net]
+  $feed_net setSigType CLOCK
+  $pin disconnect
+  [$feed findITerm A] connect $root_net
+  [$feed findITerm X] connect $feed_net
+  $pin connect $feed_net
 }
 detailed_placement
 
@@ -406,7 +464,7 @@ foreach mode $modes {
   set_propagated_clock [all_clocks]
 }
 estimate_parasitics -placement
-repair_design
+repair_test_controls
 estimate_parasitics -placement
 repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
 

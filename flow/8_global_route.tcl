@@ -1,4 +1,5 @@
 source flow/settings.tcl
+source flow/test_controls.tcl
 set_thread_count $thread_count
 
 foreach lib [dict get $corner_libs slow] {
@@ -125,7 +126,7 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 global_route -start_incremental
-repair_design
+repair_test_controls
 repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

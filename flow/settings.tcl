@@ -87,6 +87,10 @@ set cts_balance_rounds 8
 set cts_delay_cells {sg13g2_dlygate4sd3_1 0.62 sg13g2_dlygate4sd2_1 0.42 sg13g2_dlygate4sd1_1 0.26 sg13g2_buf_2 0.13 sg13g2_buf_1 0.09}
 set setup_margin 0.05                  ;# ns
 set hold_margin 0.1                    ;# ns, so that hold survives extraction at sign-off
+# Slew and capacitance are repaired on estimated wires, which read 20% under
+# the routed and extracted ones on long nets (a 567 um net read 3.02 ns of
+# slew after routing against a 2.51 ns limit, and was passed on the estimate).
+set repair_design_args {-slew_margin 25 -cap_margin 20}
 
 # ROUTING
 set signal_layer_bottom Metal2                ;# Metal1 carries pin access only
