@@ -1,9 +1,15 @@
 source flow/settings.tcl
+source flow/test_controls.tcl
 set_thread_count $thread_count
 
-# The slow corner sets both setup and every hold margin of this tree, and one
-# corner a session keeps the divided clocks' latency right.
-foreach lib [dict get $corner_libs slow] {
+# One corner a session keeps the divided and forwarded clocks' latency right:
+# with both loaded, the forwarded clock's slow latency meets fast data and
+# shows false misses of over 2 ns. The ECO runs at the slow corner first and
+# then at the fast one, where the in_clk pad's slow falling edge leaves the
+# falling-edge bus capture short of hold.
+set corner $::env(ECO_CORNER)
+# The scenes keep the names that the shared repair procedure expects.
+foreach lib [dict get $corner_libs $corner] {
   read_liberty $lib
 }
 read_db $::env(STAGE_INPUT)
@@ -11,17 +17,14 @@ set block [ord::get_db_block]
 set reports $::env(REPORT_DIR)
 set spef $::env(ECO_SPEF)
 
-# EXTRACTION
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $spef
+read_spef -name $spef $spef
 
 set ::clock_tree_built 1
 foreach mode $modes {
   read_sdc -mode $mode flow/sdc/$mode.sdc
 }
 foreach mode $modes {
-  define_scene ${mode}_slow -mode $mode -liberty [dict get $corner_libs slow] -spef $spef
+  define_scene ${mode}_slow -mode $mode -liberty [dict get $corner_libs $corner] -spef $spef
   sta::set_cmd_scene [sta::find_scene ${mode}_slow]
   set_propagated_clock [all_clocks]
 }
@@ -50,12 +53,16 @@ proc violations {} {
   return [list $setup $hold $electrical]
 }
 lassign [violations] setup hold electrical
-puts [format "routed: setup %.3f ns, hold %.3f ns, %d slew or capacitance violations" $setup $hold $electrical]
+check_antennas -report_file $reports/eco_antenna_before.rpt
+set antennas [ant::antenna_violation_count]
+puts [format "routed, $corner corner: setup %.3f ns, hold %.3f ns, %d slew or capacitance violations, %d antenna violations" \
+  $setup $hold $electrical $antennas]
 
-if {$setup < 0 || $hold < 0 || $electrical > 0} {
+if {$setup < 0 || $hold < 0 || $electrical > 0 || $antennas > 0} {
   # A metal and placement ECO: repair on the extracted parasitics, then route
   # again only the nets whose pins were added, resized or moved.
   set before {}
+  set locked {}
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
   }
@@ -66,16 +73,54 @@ if {$setup < 0 || $hold < 0 || $electrical > 0} {
     set_global_routing_layer_adjustment $layer $adjustment
   }
   global_route -start_incremental
-  repair_design
-  repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
+  # Slew, capacitance and setup are slow-corner matters and are repaired in
+  # the slow session only: a repair at the fast corner once chose a buf_1 for
+  # a 470 um net to SRAM pins, which read 2.25 ns at slow against 0.6 ns.
+  if {$corner eq "slow"} {
+    repair_test_controls
+    repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
+  }
   repair_timing -hold -hold_margin $hold_margin
+  # Only the new and resized cells move, each with a site of room either
+  # side, so that no pin of a routed neighbour loses its access.
+  set moved {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    } elseif {[string match CORE* [[$inst getMaster] getType]]} {
+      lappend moved [string map {\\ {}} $name]
+    }
+  }
+  if {[llength $moved]} {
+    set_placement_padding -instances [get_cells $moved] -left 1 -right 1
+  }
   detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
   check_placement -verbose
 
   set touched {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched $net 1
+      }
+    }
+  }
+  # The router's wires into SRAM and pad pins, which lie off the track grid,
+  # come back from the database as diagonal segments that a second routing
+  # pass cannot read (DRT-1010), so every net on such a pin is routed again.
+  foreach inst [$block getInsts] {
+    set type [[$inst getMaster] getType]
+    if {$type ne "BLOCK" && ![string match PAD* $type]} continue
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && ![$net isSpecial]} {
@@ -90,9 +135,63 @@ if {$setup < 0 || $hold < 0 || $electrical > 0} {
   }
   puts "[dict size $touched] nets routed again"
   global_route -end_incremental
-  detailed_route -bottom_routing_layer $signal_layer_bottom -top_routing_layer $signal_layer_top \
+  detailed_route \
     -droute_end_iter $route_end_iteration -output_drc $reports/eco_drc.rpt -verbose 1
-  check_antennas -report_file $reports/eco_antenna.rpt
+  check_antennas -report_file $reports/eco_antenna_$corner.rpt
+
+  # ANTENNA DIODES
+  # A net still over a ratio gets a diode beside each gate that it drives,
+  # with a site of room either side, and is routed again. The tool's own
+  # repair leaves jumpers the router cannot read back, or diodes against a
+  # neighbour's pin.
+  if {[ant::antenna_violation_count] > 0} {
+    set diode_master [[ord::get_db] findMaster $antenna_cell]
+    set file [open $reports/eco_antenna_$corner.rpt]
+    set diode_nets {}
+    foreach line [split [read $file] "\n"] {
+      if {[regexp {^Net: (\S+)} $line -> name]} {
+        dict set diode_nets $name 1
+      }
+    }
+    close $file
+    global_route -start_incremental
+    set diodes {}
+    foreach name [dict keys $diode_nets] {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} continue
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] getType] eq "BLOCK"} continue
+        set diode [odb::dbInst_create $block $diode_master eco_antenna_${corner}_[llength $diodes]]
+        lassign [[$iterm getInst] getLocation] x y
+        $diode setLocation $x $y
+        $diode setPlacementStatus PLACED
+        [$diode findITerm A] connect $net
+        lappend diodes [$diode getName]
+      }
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    global_connect
+    set locked {}
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] eq "PLACED" && [$inst getName] ni $diodes} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+    set_placement_padding -instances [get_cells $diodes] -left 1 -right 1
+    detailed_placement
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+    global_route -end_incremental
+    detailed_route \
+      -droute_end_iter $route_end_iteration -output_drc $reports/eco_drc.rpt -verbose 1
+    check_antennas -report_file $reports/eco_antenna_$corner.rpt
+    puts "[llength $diodes] diodes on [dict size $diode_nets] nets"
+  }
+  puts "antenna violations after the ECO: [ant::antenna_violation_count]"
   filler_placement $fill_cells
   global_connect
   check_placement -verbose

@@ -6,12 +6,9 @@ foreach lib [dict get $corner_libs slow] {
 }
 read_db $::env(STAGE_INPUT)
 
-# The database and the DEF are written before extraction, which drops the
-# router's patches.
 write_db $::env(FINAL_ODB)
 write_def $::env(FINAL_DEF)
 write_verilog -remove_cells [concat {bondpad_70x70 sg13g2_Corner} $io_fillers $fill_cells] $::env(FINAL_NETLIST)
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $::env(FINAL_SPEF)
+# The parasitics of each corner are extracted after this session
+# (flow/extract.tcl).

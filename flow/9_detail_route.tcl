@@ -9,7 +9,7 @@ set reports $::env(REPORT_DIR)
 
 # DETAILED ROUTE
 set_routing_layers -signal $signal_layer_bottom-$signal_layer_top -clock $signal_layer_bottom-$signal_layer_top
-detailed_route -bottom_routing_layer $signal_layer_bottom -top_routing_layer $signal_layer_top \
+detailed_route \
   -droute_end_iter $route_end_iteration -output_drc $reports/route_drc.rpt -save_guide_updates -verbose 1
 
 # ANTENNAS
@@ -18,9 +18,13 @@ check_antennas -report_file $reports/antenna.rpt
 set violations [ant::antenna_violation_count]
 puts "antenna violations after routing: $violations"
 if {$violations > 0} {
+  # The diodes need room in the rows, so the fill cells go out for the repair
+  # and come back before the nets are routed again.
+  remove_fillers
   repair_antennas $antenna_cell -iterations 5 -ratio_margin $antenna_ratio_margin
+  filler_placement $fill_cells
   check_placement -verbose
-  detailed_route -bottom_routing_layer $signal_layer_bottom -top_routing_layer $signal_layer_top \
+  detailed_route \
     -droute_end_iter $route_end_iteration -output_drc $reports/route_drc.rpt -verbose 1
   check_antennas -report_file $reports/antenna.rpt
   puts "antenna violations after repair: [ant::antenna_violation_count]"

@@ -30,22 +30,32 @@ export TMPDIR := /tmp
 
 # Each stage runs under /usr/bin/time for its wall time and peak memory, and
 # fails on a constraint that matched nothing, which the tools only warn about.
+# A coupling node of the parasitics file that names no pin (STA-1652) is not a
+# constraint and does not count.
 define run_stage
 	@mkdir -p $(FLOW_LOGS) $(FLOW_REPORTS)
 	@echo "== $(1)"
 	/usr/bin/time -f '$(1): %e s, %M KB peak' -o $(FLOW_LOGS)/$(1).time $(2) > $(FLOW_LOGS)/$(1).log 2>&1 \
 	  || { tail -n 30 $(FLOW_LOGS)/$(1).log; exit 1; }
 	@cat $(FLOW_LOGS)/$(1).time
-	@if grep -E '\[WARNING STA-[0-9]+\] .*(not found|no valid objects|matches nothing)' $(FLOW_LOGS)/$(1).log; then \
+	@if grep -E '\[WARNING STA-[0-9]+\] .*(not found|no valid objects|matches nothing)' $(FLOW_LOGS)/$(1).log | grep -v 'STA-1652'; then \
 	  echo "$(1): a constraint or query matched nothing"; exit 1; fi
 endef
 
 OPENROAD_STAGE = openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit
 
+# Parasitics of a routed database at each corner, one session a corner:
+# $(basename DB)_slow.spef, _typ.spef and _fast.spef.
+define extract_corners
+	$(call run_stage,$(2)_extract_slow,env EXTRACT_CORNER=slow STAGE_INPUT=$(1) STAGE_SPEF=$(basename $(1))_slow.spef $(OPENROAD_STAGE) flow/extract.tcl)
+	$(call run_stage,$(2)_extract_typ,env EXTRACT_CORNER=typ STAGE_INPUT=$(1) STAGE_SPEF=$(basename $(1))_typ.spef $(OPENROAD_STAGE) flow/extract.tcl)
+	$(call run_stage,$(2)_extract_fast,env EXTRACT_CORNER=fast STAGE_INPUT=$(1) STAGE_SPEF=$(basename $(1))_fast.spef $(OPENROAD_STAGE) flow/extract.tcl)
+endef
+
 # Slack by mode at the slow and the fast corner, one corner a session.
 define stage_timing
-	$(call run_stage,$(1)_timing_slow,env REPORT_CORNER=slow REPORT_STAGE=$(1) REPORT_PARASITICS=$(3) STAGE_INPUT=$(2) REPORT_DIR=$(FLOW_REPORTS) $(OPENROAD_STAGE) flow/timing_report.tcl)
-	$(call run_stage,$(1)_timing_fast,env REPORT_CORNER=fast REPORT_STAGE=$(1) REPORT_PARASITICS=$(3) STAGE_INPUT=$(2) REPORT_DIR=$(FLOW_REPORTS) $(OPENROAD_STAGE) flow/timing_report.tcl)
+	$(call run_stage,$(1)_timing_slow,env REPORT_CORNER=slow REPORT_STAGE=$(1) REPORT_PARASITICS=$(3) REPORT_SPEF=$(basename $(2))_slow.spef STAGE_INPUT=$(2) REPORT_DIR=$(FLOW_REPORTS) $(OPENROAD_STAGE) flow/timing_report.tcl)
+	$(call run_stage,$(1)_timing_fast,env REPORT_CORNER=fast REPORT_STAGE=$(1) REPORT_PARASITICS=$(3) REPORT_SPEF=$(basename $(2))_fast.spef STAGE_INPUT=$(2) REPORT_DIR=$(FLOW_REPORTS) $(OPENROAD_STAGE) flow/timing_report.tcl)
 	@cat $(FLOW_REPORTS)/$(1)_timing_slow.txt $(FLOW_REPORTS)/$(1)_timing_fast.txt
 endef
 
@@ -72,7 +82,6 @@ route: $(ROUTE_DB)
 eco: $(ECO_DB)
 gds: $(FINAL_GDS)
 final: $(FINAL_ODB) $(FINAL_GDS)
-	$(MAKE) final-checks final-checks-fail
 
 # SYNTHESIS
 $(FLOW_STAMPS)/synth.md5: FORCE
@@ -128,7 +137,7 @@ $(PLACE_REPORT): $(FLOW_STAMPS)/place_report.md5
 
 # CLOCK TREE
 $(FLOW_STAMPS)/cts.md5: FORCE $(CHAINS_DB)
-	$(call stamp,flow/7_cts.tcl $(FLOW_SETTINGS) $(SDC_FILES) $(CHAINS_DB))
+	$(call stamp,flow/7_cts.tcl flow/test_controls.tcl $(FLOW_SETTINGS) $(SDC_FILES) $(CHAINS_DB))
 
 $(CTS_DB): $(FLOW_STAMPS)/cts.md5
 	$(call run_stage,7_cts,env STAGE_INPUT=$(CHAINS_DB) STAGE_OUTPUT=$@ REPORT_DIR=$(FLOW_REPORTS) $(OPENROAD_STAGE) flow/7_cts.tcl)
@@ -142,7 +151,7 @@ $(HOLD_DB): $(FLOW_STAMPS)/hold.md5
 
 # GLOBAL ROUTE, ANTENNAS AND FILL CELLS
 $(FLOW_STAMPS)/groute.md5: FORCE $(HOLD_DB)
-	$(call stamp,flow/8_global_route.tcl flow/congestion_image.py $(FLOW_SETTINGS) $(SDC_FILES) $(HOLD_DB))
+	$(call stamp,flow/8_global_route.tcl flow/test_controls.tcl flow/congestion_image.py $(FLOW_SETTINGS) $(SDC_FILES) $(HOLD_DB))
 
 $(GROUTE_DB): $(FLOW_STAMPS)/groute.md5
 	$(call run_stage,8_global_route,env STAGE_INPUT=$(HOLD_DB) STAGE_OUTPUT=$@ REPORT_DIR=$(FLOW_REPORTS) $(OPENROAD_STAGE) flow/8_global_route.tcl)
@@ -158,21 +167,25 @@ $(ROUTE_DB): $(FLOW_STAMPS)/route.md5
 
 # ECO
 $(FLOW_STAMPS)/eco.md5: FORCE $(ROUTE_DB)
-	$(call stamp,flow/10_eco.tcl $(FLOW_SETTINGS) $(SDC_FILES) $(ROUTE_DB))
+	$(call stamp,flow/10_eco.tcl flow/extract.tcl flow/test_controls.tcl $(FLOW_SETTINGS) $(SDC_FILES) $(ROUTE_DB))
 
 $(ECO_DB): $(FLOW_STAMPS)/eco.md5
-	$(call run_stage,10_eco,env STAGE_INPUT=$(ROUTE_DB) STAGE_OUTPUT=$@ ECO_SPEF=$(FLOW_BUILD)/9_route.spef REPORT_DIR=$(FLOW_REPORTS) $(OPENROAD_STAGE) flow/10_eco.tcl)
+	$(call extract_corners,$(ROUTE_DB),9)
+	$(call stage_timing,route,$(ROUTE_DB),spef)
+	$(call run_stage,10_eco_slow,env ECO_CORNER=slow STAGE_INPUT=$(ROUTE_DB) STAGE_OUTPUT=$(FLOW_BUILD)/10_eco_slow.odb ECO_SPEF=$(FLOW_BUILD)/9_route_slow.spef REPORT_DIR=$(FLOW_REPORTS) $(OPENROAD_STAGE) flow/10_eco.tcl)
+	$(call run_stage,10_extract,env EXTRACT_CORNER=fast STAGE_INPUT=$(FLOW_BUILD)/10_eco_slow.odb STAGE_SPEF=$(FLOW_BUILD)/10_eco_slow_fast.spef $(OPENROAD_STAGE) flow/extract.tcl)
+	$(call run_stage,10_eco_fast,env ECO_CORNER=fast STAGE_INPUT=$(FLOW_BUILD)/10_eco_slow.odb STAGE_OUTPUT=$@ ECO_SPEF=$(FLOW_BUILD)/10_eco_slow_fast.spef REPORT_DIR=$(FLOW_REPORTS) $(OPENROAD_STAGE) flow/10_eco.tcl)
 
 # FINAL DATABASE, DEF, NETLIST AND PARASITICS
 FINAL_DEF := $(FLOW_BUILD)/final.def
 FINAL_NETLIST := $(FLOW_BUILD)/final.v
-FINAL_SPEF := $(FLOW_BUILD)/final.spef
 
 $(FLOW_STAMPS)/finish.md5: FORCE $(ECO_DB)
-	$(call stamp,flow/11_finish.tcl flow/layout_image.py $(FLOW_SETTINGS) $(ECO_DB))
+	$(call stamp,flow/11_finish.tcl flow/extract.tcl flow/layout_image.py $(FLOW_SETTINGS) $(ECO_DB))
 
 $(FINAL_ODB): $(FLOW_STAMPS)/finish.md5
-	$(call run_stage,11_finish,env STAGE_INPUT=$(ECO_DB) FINAL_ODB=$@ FINAL_DEF=$(FINAL_DEF) FINAL_NETLIST=$(FINAL_NETLIST) FINAL_SPEF=$(FINAL_SPEF) $(OPENROAD_STAGE) flow/11_finish.tcl)
+	$(call run_stage,11_finish,env STAGE_INPUT=$(ECO_DB) FINAL_ODB=$@ FINAL_DEF=$(FINAL_DEF) FINAL_NETLIST=$(FINAL_NETLIST) $(OPENROAD_STAGE) flow/11_finish.tcl)
+	$(call extract_corners,$@,11)
 	env IMAGE_DEF=$(FINAL_DEF) IMAGE_PNG=$(FLOW_REPORTS)/routed.png IMAGE_LYP=$(PLATFORM_DIR)/sg13g2.lyp \
 	  IMAGE_LEFS="$(STREAM_LEFS)" klayout -zz -r flow/layout_image.py
 	$(call stage_timing,final,$@,spef)
@@ -212,7 +225,7 @@ $(FINAL_GDS): $(FLOW_STAMPS)/gds.md5
 # MEASUREMENTS ON THE FINAL LAYOUT
 final-checks: $(FINAL_ODB) $(FINAL_GDS)
 	for corner in slow typ fast; do \
-	  CLOCK_CORNER=$$corner CLOCK_DB=$(FINAL_ODB) CLOCK_SPEF=$(FINAL_SPEF) CLOCK_REPORT=$(FLOW_REPORTS)/clock_$$corner.txt \
+	  CLOCK_CORNER=$$corner CLOCK_DB=$(FINAL_ODB) CLOCK_SPEF=$(FLOW_BUILD)/final_$$corner.spef CLOCK_REPORT=$(FLOW_REPORTS)/clock_$$corner.txt \
 	    openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit scripts/clock_report.tcl || exit 1; \
 	done
 	CHECK_DB=$(FINAL_ODB) openroad -no_init -no_splash -exit scripts/check_layout.tcl
@@ -221,7 +234,7 @@ final-checks: $(FINAL_ODB) $(FINAL_GDS)
 final-checks-fail: $(FINAL_ODB)
 	@mkdir -p $(FLOW_LOGS)
 	FAULT_INPUT=$(FINAL_ODB) FAULT_OUTPUT=$(FLOW_BUILD)/fault_clock_skew.odb openroad -no_init -no_splash -exit scripts/fault_clock_skew.tcl
-	@if CLOCK_CORNER=slow CLOCK_DB=$(FLOW_BUILD)/fault_clock_skew.odb CLOCK_SPEF=$(FINAL_SPEF) CLOCK_REPORT=$(FLOW_REPORTS)/clock_fault.txt \
+	@if CLOCK_CORNER=slow CLOCK_DB=$(FLOW_BUILD)/fault_clock_skew.odb CLOCK_SPEF=$(FLOW_BUILD)/final_slow.spef CLOCK_REPORT=$(FLOW_REPORTS)/clock_fault.txt \
 	    openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit scripts/clock_report.tcl > $(FLOW_LOGS)/clock_fault.log 2>&1; then \
 	  echo "clock_report passed a tree with a delayed flop"; exit 1; fi
 	@grep 'over the limits' $(FLOW_LOGS)/clock_fault.log

@@ -18,6 +18,7 @@ foreach mode $modes {
 }
 set parasitics {}
 if {$::env(REPORT_PARASITICS) eq "spef"} {
+  read_spef -name $::env(REPORT_SPEF) $::env(REPORT_SPEF)
   set parasitics [list -spef $::env(REPORT_SPEF)]
 }
 foreach mode $modes {

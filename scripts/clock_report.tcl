@@ -17,6 +17,7 @@ foreach mode $modes {
 }
 set parasitics {}
 if {[info exists ::env(CLOCK_SPEF)]} {
+  read_spef -name $::env(CLOCK_SPEF) $::env(CLOCK_SPEF)
   set parasitics [list -spef $::env(CLOCK_SPEF)]
 }
 foreach mode $modes {
