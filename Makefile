@@ -38,5 +38,18 @@ ci: bench mutants coverage early ci-checks
 ci-checks: place
 	$(MAKE) floorplan-check floorplan-check-fails
 
+# SIGN-OFF
+# Rebuilds every stage up to the GDS, runs the project's own checks on the
+# final layout with each check's failing case, and then the whole sign-off
+# run. Every part runs even when an earlier one fails; the target fails if
+# any did.
+SIGNOFF_OUT := build/signoff/konya_dfe
+signoff: final
+	@status=0; \
+	$(MAKE) -k final-checks final-checks-fail own-checks own-checks-fails || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) || status=1; \
+	if [ $$status -ne 0 ]; then echo "make signoff: a check failed, see above"; fi; \
+	exit $$status
+
 clean:
 	rm -rf build/flow build/signoff

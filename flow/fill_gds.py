@@ -16,7 +16,7 @@ EDGE_SEAL = (39, 0)
 CELL_MARGIN = 1.1          # um, AFil.c and GFil.d
 TILE = (10.0, 5.0)         # um, one Activ square and one GatPoly bar
 ACTIV_BOX = (0.8, 0.8, 4.2, 4.2)
-GATPOLY_BOX = (5.3, 1.8, 8.8, 3.2)
+GATPOLY_BOX = (5.3, 0.5, 8.8, 4.5)   # GFil.c: 1.0 um to the next tile's bar
 
 layout = pya.Layout()
 layout.read(source)
@@ -81,5 +81,48 @@ for polygon in tiles.each():
     count += 1
 
 area = fillable.area() * dbu * dbu
-print(f"fill_gds: {count} tiles over {area / 1e6:.3f} mm2 of fillable area")
+print(f"fill_gds: {count} tiles over {area / 1e6:.3f} mm2 of fillable area", flush=True)
+
+# SECOND METAL FILL
+# The kit's metal filler keeps 2 um between its squares, which leaves the
+# routed middle of the core at 17 to 24% in 800 um windows on Metal2 to
+# Metal5 (MxFil.h asks for 25%). Squares of 1 um at the rules' least spacing,
+# 0.42 um to each other, to wires and to the first fill (MxFil.a1, MxFil.b),
+# go into what is left, in three passes that each take the remains of the
+# last. TRANS, the no-fill and slit layers and NoMetFiller keep them out as
+# they do the kit's filler.
+EXTRA_METALS = (10, 30, 50, 67)     # Metal2 to Metal5
+SQUARE = 1.0
+SPACE = 0.42
+TRANS = (26, 0)
+NO_METAL_FILL = (160, 0)
+trans = pya.Region(top.begin_shapes_rec(layout.layer(*TRANS)))
+no_metal_fill = pya.Region(top.begin_shapes_rec(layout.layer(*NO_METAL_FILL)))
+square_box = pya.Box(0, 0, um(SQUARE), um(SQUARE))
+row_step = pya.Vector(um(SQUARE + SPACE), 0)
+column_step = pya.Vector(0, um(SQUARE + SPACE))
+margin = pya.Vector(um(SPACE), um(SPACE))
+for number in EXTRA_METALS:
+    fill_layer = layout.layer(number, 22)
+    keep = (pya.Region(top.begin_shapes_rec(layout.layer(number, 0))).sized(um(SPACE))
+            + pya.Region(top.begin_shapes_rec(fill_layer)).sized(um(SPACE))
+            + pya.Region(top.begin_shapes_rec(layout.layer(number, 23)))
+            + pya.Region(top.begin_shapes_rec(layout.layer(number, 24)))
+            + trans.sized(um(1.0)) + no_metal_fill)
+    free = inside - keep
+    square = layout.create_cell(f"METAL_FILL_SQUARE_{number}")
+    square.shapes(fill_layer).insert(square_box)
+    holder = layout.create_cell(f"METAL_FILL_HOLDER_{number}")
+    for _ in range(3):
+        remains = pya.Region()
+        holder.fill_region(free, square.cell_index(), square_box, row_step, column_step,
+                           None, remains, margin, None, pya.Box())
+        free = remains
+    # Drawn into the top cell, like the kit's fill above; flattening with
+    # pruning also removes the square cell.
+    holder.flatten(-1, True)
+    added = holder.shapes(fill_layer).size()
+    top.shapes(fill_layer).insert(holder.shapes(fill_layer))
+    layout.delete_cell(holder.cell_index())
+    print(f"fill_gds: {added} squares of second fill on layer {number}", flush=True)
 layout.write(output)

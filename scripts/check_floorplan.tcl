@@ -251,14 +251,18 @@ foreach setting {signal_layer_bottom signal_layer_top} {
     lappend layer_faults "$setting is [set $setting], outside Metal1 to Metal5"
   }
 }
+set decoder [odb::dbWireDecoder]
+set path_codes [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT]
 foreach net [$block getNets] {
   if {[$net getSigType] ne "SIGNAL" && [$net getSigType] ne "CLOCK"} continue
   set wire [$net getWire]
   if {$wire eq "NULL"} continue
-  foreach shape [$wire getShapes] {
-    if {[$shape isVia]} continue
-    if {[[$shape getTechLayer] getName] ni $signal_layers} {
-      lappend layer_faults "net [$net getName] routes on [[$shape getTechLayer] getName]"
+  $decoder begin $wire
+  while {[set code [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$code ni $path_codes} continue
+    set layer [[$decoder getLayer] getName]
+    if {$layer ni $signal_layers} {
+      lappend layer_faults "net [$net getName] routes on $layer"
       break
     }
   }
@@ -304,8 +308,8 @@ proc reaches {net target} {
 }
 
 # The clock root of a flop or latch is the pad or clock mux behind its clock
-# pin, through buffers, inverters and clock gates. The second element is 1
-# when an odd number of inverters lies between.
+# pin, through buffers, delay cells, inverters and clock gates. The second
+# element is 1 when an odd number of inverters lies between.
 proc clock_root {inst pin} {
   set net [[$inst findITerm $pin] getNet]
   set inverted 0
@@ -319,7 +323,7 @@ proc clock_root {inst pin} {
         set inverted [expr {!$inverted}]
         set net [[$driver findITerm A] getNet]
       }
-      sg13g2_buf_* {
+      sg13g2_buf_* - sg13g2_dlygate* {
         set net [[$driver findITerm A] getNet]
       }
       sg13g2_slgcp_* - sg13g2_lgcp_* {

@@ -3,12 +3,13 @@ design = "design.json"
 patience = 4
 
 [vars]
+flow = "build/flow"
 stage = "final"
 
 [files]
-synth = "build/flow/1_synth.v"
-odb = "build/flow/$stage.odb"
-gds = "build/flow/final.gds"
+synth = "$flow/1_synth.v"
+odb = "$flow/$stage.odb"
+gds = "$flow/final.gds"
 
 # PAD LIBRARY BY CORNER
 [[corner]]
@@ -41,6 +42,12 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after floorplan and stitched by location after placement; functional mode is compared"
+
+# SCAN LOCKUP LATCHES
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches (sg13g2_dllrq_1, reset tied high) where a scan chain passes from one clock tree to another; clocked by the launching flop's own clock net, each holds the shifted bit through the high phase"
 
 # BOARD LOAD ON THE OUTPUT PADS
 [[timing.macro_pin]]
