@@ -213,6 +213,38 @@ foreach inst [$block getInsts] {
     south {set strap [list [$bar xMin] [$bar yMin] [$bar xMax] [$segment yMax]]}
     north {set strap [list [$bar xMin] [$segment yMin] [$bar xMax] [$bar yMax]]}
   }
+  # The grid generator also tied the VSS ring to the vss rail of this pad,
+  # with a TopMetal2 strap that the VDD strap would short. VSS enters at its
+  # own pads, so that strap and its TopVia2 vias go.
+  set vss_wires {}
+  foreach swire [[$block findNet VSS] getSWires] {
+    foreach sbox [$swire getWires] {
+      if {![$sbox isVia] && [[$sbox getTechLayer] getName] eq "TopMetal2" &&
+          [$sbox xMin] < [lindex $strap 2] && [lindex $strap 0] < [$sbox xMax] &&
+          [$sbox yMin] < [lindex $strap 3] && [lindex $strap 1] < [$sbox yMax]} {
+        lappend vss_wires $sbox
+      }
+    }
+  }
+  foreach wire $vss_wires {
+    set x0 [$wire xMin]
+    set y0 [$wire yMin]
+    set x1 [$wire xMax]
+    set y1 [$wire yMax]
+    foreach swire [[$block findNet VSS] getSWires] {
+      foreach sbox [$swire getWires] {
+        if {![$sbox isVia] || [$sbox xMin] < $x0 || [$sbox xMax] > $x1 || [$sbox yMin] < $y0 || [$sbox yMax] > $y1} continue
+        set via [$sbox getBlockVia]
+        if {$via eq "NULL"} {
+          set via [$sbox getTechVia]
+        }
+        if {[[$via getTopLayer] getName] eq "TopMetal2"} {
+          odb::dbSBox_destroy $sbox
+        }
+      }
+    }
+    odb::dbSBox_destroy $wire
+  }
   odb::dbSBox_create $strap_wire $topmetal2 {*}$strap STRIPE
   if {$side in {west east}} {
     set via_x [expr {([$segment xMin] + [$segment xMax]) / 2}]
