@@ -66,3 +66,13 @@ One row per flow run that decided something. Setup figures are at the slow corne
      - not routed
      -
      - clock-tree.rst
+   * - B
+     - 2510e30 (route and ECO scripts as before 88eed5b)
+     - GDS with seal ring and fill; whole sign-off run
+     - sign-off -0.241 (flow +0.257 on nominal capacitance)
+     - -0.384 (4 endpoints)
+     - +0.083 (sign-off)
+     - 0
+     - density only (GFil.g, MxFil.h, Slt.c.TM2)
+     - 956,829 (55.96% with SRAMs)
+     - first-full-pass.rst

@@ -2,25 +2,27 @@
 
 Konya-DFE is a four-antenna ATSC 8-VSB diversity decision-feedback equalizer on one IHP SG13G2 die. Four independently locked tuner branches deliver T/2 samples over a 48 MHz double-data-rate bus. Each branch is deskewed in its own pair of two-port SRAMs and filtered by its own 16-tap feedforward equalizer, and the four branch sums meet one slicer and one 96-tap feedback filter. The die sends one 8-bit soft symbol per 11 core cycles at 118.8 MHz to a separate trellis and Reed-Solomon decoder. It is one flat level, `konya_dfe`, with a 60-pad ring and eight SRAMs.
 
-<img src="runs/placed.png" width="360" alt="placed die">
+<img src="runs/routed.png" width="360" alt="routed die">
 
-The picture is the placed die of run P1 (runs/trial-netlist.rst): SRAM rows along the north and south core edges and on the horizontal centre line, the spine between them, pads on all four sides.
+The picture is the routed die of run B (runs/first-full-pass.rst): SRAM rows along the north and south core edges and on the horizontal centre line, the spine between them, pads on all four sides.
 
 ## Status
 
-The die is placed on its floorplan with four stitched scan chains, and its clock trees are built and hold-repaired (run C1). It is **not signed off**: routing, GDS and the whole sign-off run are open, the static drop on VDD is over its budget on the placed grid, and `signoff/pending` lists every open item with its figure. The scripts of the stages after placement are committed but have not yet taken the die through routing.
+The die has been taken to a GDS with seal ring and fill, and one whole sign-off run has read it (run B, runs/first-full-pass.rst). It is **not signed off**: the run ended SIGNOFF FAIL, and `signoff/pending` lists every miss with its figure. Fixes for the VDD-VSS short, the density, the slow-corner parasitics and the ECO's slew are committed but have not yet been through a sign-off run. The routing check's top_layer item is a tool item: it counts the signal ports on the kit's TopMetal2 bond pads; `scripts/check_floorplan.tcl` (routing_layers) stands in and finds no signal wire above Metal5.
+
+RTL freeze: the RTL is frozen at 3b6e78a. After freeze an RTL change needs a reason from a report, a review or a failing test, named in its commit. Outline at 56% utilization from the area measured on run B's routed database (standard cells 956,829 um2 and SRAMs 1,205,201 um2, fill cells left out): core 1,965.6 um square (3,863,583 um2, 55.96%), die 2,691.36 um square, die area 7,243,418 um2; the row and site grid gives no closer core side.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | throughput | 11.0 core cycles per symbol or fewer | 11.0 | bench `+test=workload`, 3b9e920 |
 | cell count | about 32,000 (estimate) | 40,829 standard cells at synthesis, `FFE_TAPS = 16` | P1, 4127634 |
-| setup, slow corner, 5% OCV, 250 ps | 0 ns or better in every mode | after the tree, before routing: func +0.042 ns, shift +0.451 ns, mbist +0.042 ns (placed with ideal clocks: +0.587 ns, run P2) | C1, 7249dba |
-| hold, slow and fast | 0 ns or better | after the tree, before routing: slow +0.098 ns, fast -0.004 ns (func), -0.046 ns (shift) | C1, 7249dba |
+| setup, slow corner, 5% OCV, 250 ps | 0 ns or better in every mode | sign-off on the routed die: -0.241 ns in func and mbist (4 endpoints), shift met | B, 2510e30 |
+| hold, slow and fast | 0 ns or better | +0.083 ns (sign-off, every mode and corner) | B, 2510e30 |
 | core utilization | 56% | 54% placed (standard cells and SRAMs over the core) | P1, 4127634 |
 | die outline | square, fixed at RTL freeze | 2,691 um die, 1,966 um core (trial) | P1, 4127634 |
-| clock insertion from the pad | 3.5 ns or less | not measured | open |
-| clock skew | 0.6 ns or less | not measured | open |
-| static IR drop, 1.25 x virus power | 24 mV per rail | VDD 46.5 mV, VSS 22.2 mV on the placed grid (own check) | runs/own-checks.rst, 6aa5003 |
+| clock insertion from the pad | 3.5 ns or less | 2.84 ns at slow (func, mbist) | B, 2510e30 |
+| clock skew | 0.6 ns or less | 0.47 ns at slow in func and mbist; 0.70 ns in shift (miss) | B, 2510e30 |
+| static IR drop, 1.25 x virus power | 24 mV per rail | VDD 19.1 mV, VSS 22.3 mV on the placed grid after the VDD pad straps (own check); sign-off ir passes on run B | 7bb6319; B |
 | virus draws the most core power | virus above every other run | virus 47.16 mW, workload 43.49 mW (synthesized netlist, estimate) | runs/own-checks.rst, 6aa5003 |
 | routing layers | signals on Metal1 to Metal5 | placed only | open |
 | mutants | 85% of 30, 70% of 20 in control | 96.7%, 95% | make ci, 7249dba |
@@ -37,6 +39,8 @@ The project needs the installed tools of its machine: `signoff` (the project's s
 | `make model` | the reference model's self-test, and a check that `tests/cases/` is what `model/gen_cases.py` writes |
 | `make place` | synthesis, floorplan, power grid, scan flops and placement, each stage redone only when the content of its inputs changes |
 | `make place_report` | placed timing at the slow corner in every mode |
+| `make final` | every stage to the GDS (`build/flow/final.gds`) |
+| `make signoff` | `make final`, the layout checks and own checks with their failing cases, and the whole `signoff run`; fails if any part fails |
 | `make own-checks` | the project's own checks (four-state, scan flush, power of every run, IR margin), and `make own-checks-fails` their failing cases |
 
 `build/` is where every result goes. It may be a link to a cache folder; it is never committed.
