@@ -44,12 +44,10 @@ endef
 
 OPENROAD_STAGE = openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit
 
-# Parasitics of a routed database at each corner, one session a corner:
-# $(basename DB)_slow.spef, _typ.spef and _fast.spef.
-define extract_corners
-	$(call run_stage,$(2)_extract_slow,env EXTRACT_CORNER=slow STAGE_INPUT=$(1) STAGE_SPEF=$(basename $(1))_slow.spef $(OPENROAD_STAGE) flow/extract.tcl)
-	$(call run_stage,$(2)_extract_typ,env EXTRACT_CORNER=typ STAGE_INPUT=$(1) STAGE_SPEF=$(basename $(1))_typ.spef $(OPENROAD_STAGE) flow/extract.tcl)
-	$(call run_stage,$(2)_extract_fast,env EXTRACT_CORNER=fast STAGE_INPUT=$(1) STAGE_SPEF=$(basename $(1))_fast.spef $(OPENROAD_STAGE) flow/extract.tcl)
+# Parasitics of a routed database at one corner, in a session of its own:
+# $(basename DB)_CORNER.spef.
+define extract_corner
+	$(call run_stage,$(2)_extract_$(3),env EXTRACT_CORNER=$(3) STAGE_INPUT=$(1) STAGE_SPEF=$(basename $(1))_$(3).spef $(OPENROAD_STAGE) flow/extract.tcl)
 endef
 
 # Slack by mode at the slow and the fast corner, one corner a session.
@@ -170,10 +168,11 @@ $(FLOW_STAMPS)/eco.md5: FORCE $(ROUTE_DB)
 	$(call stamp,flow/10_eco.tcl flow/extract.tcl flow/test_controls.tcl $(FLOW_SETTINGS) $(SDC_FILES) $(ROUTE_DB))
 
 $(ECO_DB): $(FLOW_STAMPS)/eco.md5
-	$(call extract_corners,$(ROUTE_DB),9)
+	$(call extract_corner,$(ROUTE_DB),9,slow)
+	$(call extract_corner,$(ROUTE_DB),9,fast)
 	$(call stage_timing,route,$(ROUTE_DB),spef)
 	$(call run_stage,10_eco_slow,env ECO_CORNER=slow STAGE_INPUT=$(ROUTE_DB) STAGE_OUTPUT=$(FLOW_BUILD)/10_eco_slow.odb ECO_SPEF=$(FLOW_BUILD)/9_route_slow.spef REPORT_DIR=$(FLOW_REPORTS) $(OPENROAD_STAGE) flow/10_eco.tcl)
-	$(call run_stage,10_extract,env EXTRACT_CORNER=fast STAGE_INPUT=$(FLOW_BUILD)/10_eco_slow.odb STAGE_SPEF=$(FLOW_BUILD)/10_eco_slow_fast.spef $(OPENROAD_STAGE) flow/extract.tcl)
+	$(call extract_corner,$(FLOW_BUILD)/10_eco_slow.odb,10,fast)
 	$(call run_stage,10_eco_fast,env ECO_CORNER=fast STAGE_INPUT=$(FLOW_BUILD)/10_eco_slow.odb STAGE_OUTPUT=$@ ECO_SPEF=$(FLOW_BUILD)/10_eco_slow_fast.spef REPORT_DIR=$(FLOW_REPORTS) $(OPENROAD_STAGE) flow/10_eco.tcl)
 
 # FINAL DATABASE, DEF, NETLIST AND PARASITICS
@@ -185,7 +184,9 @@ $(FLOW_STAMPS)/finish.md5: FORCE $(ECO_DB)
 
 $(FINAL_ODB): $(FLOW_STAMPS)/finish.md5
 	$(call run_stage,11_finish,env STAGE_INPUT=$(ECO_DB) FINAL_ODB=$@ FINAL_DEF=$(FINAL_DEF) FINAL_NETLIST=$(FINAL_NETLIST) $(OPENROAD_STAGE) flow/11_finish.tcl)
-	$(call extract_corners,$@,11)
+	$(call extract_corner,$@,11,slow)
+	$(call extract_corner,$@,11,typ)
+	$(call extract_corner,$@,11,fast)
 	env IMAGE_DEF=$(FINAL_DEF) IMAGE_PNG=$(FLOW_REPORTS)/routed.png IMAGE_LYP=$(PLATFORM_DIR)/sg13g2.lyp \
 	  IMAGE_LEFS="$(STREAM_LEFS)" klayout -zz -r flow/layout_image.py
 	$(call stage_timing,final,$@,spef)
