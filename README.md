@@ -18,13 +18,13 @@ RTL freeze: the RTL is frozen at 3b6e78a. After freeze an RTL change needs a rea
 | cell count | about 32,000 (estimate) | 40,829 standard cells at synthesis, `FFE_TAPS = 16` | P1, 4127634 |
 | setup, slow corner, 5% OCV, 250 ps | 0 ns or better in every mode | sign-off on the routed die: -0.241 ns in func and mbist (4 endpoints), shift met | B, 2510e30 |
 | hold, slow and fast | 0 ns or better | +0.083 ns (sign-off, every mode and corner) | B, 2510e30 |
-| core utilization | 56% | 54% placed (standard cells and SRAMs over the core) | P1, 4127634 |
-| die outline | square, fixed at RTL freeze | 2,691 um die, 1,966 um core (trial) | P1, 4127634 |
+| core utilization | 56% | 55.96% on the routed database (standard cells and SRAMs over the core, fill cells left out) | B, 2510e30 |
+| die outline | square, fixed at RTL freeze | 2,691.36 um die, 1,965.6 um core, 7,243,418 um2 (frozen) | B, 2510e30 |
 | clock insertion from the pad | 3.5 ns or less | 2.84 ns at slow (func, mbist) | B, 2510e30 |
 | clock skew | 0.6 ns or less | 0.47 ns at slow in func and mbist; 0.70 ns in shift (miss) | B, 2510e30 |
 | static IR drop, 1.25 x virus power | 24 mV per rail | VDD 19.1 mV, VSS 22.3 mV on the placed grid after the VDD pad straps (own check); sign-off ir passes on run B | 7bb6319; B |
 | virus draws the most core power | virus above every other run | virus 47.16 mW, workload 43.49 mW (synthesized netlist, estimate) | runs/own-checks.rst, 6aa5003 |
-| routing layers | signals on Metal1 to Metal5 | placed only | open |
+| routing layers | signals on Metal1 to Metal5 | every routed signal wire on Metal2 to Metal5 (floorplan check); sign-off's top_layer counts the bond-pad ports on TopMetal2 (tool item, open) | B, 2510e30 |
 | mutants | 85% of 30, 70% of 20 in control | 96.7%, 95% | make ci, 7249dba |
 | coverage | 90% lines and branches | 100% lines, 99.6% branches | make ci, 7249dba |
 
