@@ -17,3 +17,5 @@ Misses of run B:
 Flow figures of run B (``build/flow/reports``): final slow setup +0.257 ns func, +0.474 ns shift; hold +0.201 ns slow, +0.100 ns fast; utilization 55.96% on the routed database (cells 956,829 um2, SRAMs 1,205,201 um2, core 3,863,583 um2, fill cells left out); core_clk insertion 2.84 ns and skew 0.47 ns at slow in func (scripts/clock_report.tcl), 0.70 ns skew in shift, which fails its 0.6 ns limit. Static drop at 1.25 times the virus power on the placed grid after the VDD pad straps: VDD 19.1 mV, VSS 22.3 mV against 24 mV (make ir-margin).
 
 Run C (the ECO and fill changes on B's routed database) was stopped during its ECO once the short was found, since its layout would carry it. Run D (the whole flow from the grid stage at 3b6e78a) was still in its GDS stage when this record was written; no sign-off run has read it.
+
+``scripts/check_floorplan.tcl`` was run afterwards on run B's final database: all 8 checks pass, among them routing_layers (every signal and clock wire on Metal2 to Metal5), which stands in for sign-off's top_layer item. Its failing case in CI covers only the SRAM orientation; the routing-layer check has not been seen to fail on a bad input.
