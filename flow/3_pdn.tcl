@@ -146,7 +146,7 @@ puts "removed $removed grid shapes over pads other than core supply pads"
 # at the ring at 1.25 times the virus power, against 11 mV on VSS). Each VDD
 # pad gets a TopMetal2 strap as wide as its bar, from the bar across the VDD
 # ring. Where the ring side runs on TopMetal1 (east and west), arrays of the
-# grid's own 14 by 20 um TopVia2 via join them, 20 um apart.
+# grid's own 14 by 20 um TopVia2 via join them, one per strip.
 set vdd_net [$block findNet VDD]
 set ring_boxes {}
 foreach swire [$vdd_net getSWires] {
@@ -245,14 +245,30 @@ foreach inst [$block getInsts] {
     }
     odb::dbSBox_destroy $wire
   }
-  odb::dbSBox_create $strap_wire $topmetal2 {*}$strap STRIPE
+  # TopMetal2 wider than 30 um needs slits (Slt.c.TM2), so the strap is cut
+  # along its length into strips of at most 30 um, 6 um apart (TopMetal2 lines
+  # wider than 5 um that run side by side over 50 um need 5 um, TM2.bR).
   if {$side in {west east}} {
-    set via_x [expr {([$segment xMin] + [$segment xMax]) / 2}]
-    set via_pitch [dbu 20.0]
-    set vias [expr {int(floor(([$bar dy]) / double($via_pitch)))}]
-    set via_y0 [expr {([$bar yMin] + [$bar yMax]) / 2 - ($vias - 1) * $via_pitch / 2}]
-    for {set i 0} {$i < $vias} {incr i} {
-      odb::dbSBox_create $strap_wire $ring_via $via_x [expr {$via_y0 + $i * $via_pitch}] STRIPE
+    set across0 [lindex $strap 1]
+    set across1 [lindex $strap 3]
+  } else {
+    set across0 [lindex $strap 0]
+    set across1 [lindex $strap 2]
+  }
+  set strip_gap [dbu $pad_strap_gap]
+  set strips [expr {int(ceil(double($across1 - $across0 + $strip_gap) / ([dbu $pad_strap_max_width] + $strip_gap)))}]
+  set strip_width [expr {(($across1 - $across0 - ($strips - 1) * $strip_gap) / $strips) / 10 * 10}]
+  set strip_pitch [expr {($across1 - $across0 - $strip_width) / max(1, $strips - 1)}]
+  for {set i 0} {$i < $strips} {incr i} {
+    set lo [expr {$across0 + $i * $strip_pitch}]
+    set hi [expr {$lo + $strip_width}]
+    if {$side in {west east}} {
+      odb::dbSBox_create $strap_wire $topmetal2 [lindex $strap 0] $lo [lindex $strap 2] $hi STRIPE
+      # One of the grid's TopVia2 vias joins each strip to the TopMetal1 ring.
+      set via_x [expr {([$segment xMin] + [$segment xMax]) / 2}]
+      odb::dbSBox_create $strap_wire $ring_via $via_x [expr {($lo + $hi) / 2}] STRIPE
+    } else {
+      odb::dbSBox_create $strap_wire $topmetal2 $lo [lindex $strap 1] $hi [lindex $strap 3] STRIPE
     }
   }
   incr vdd_straps

@@ -58,6 +58,8 @@ set track_pitch_y 0.42
 set ring_width 14.0
 set ring_spacing 4.0
 set ring_core_offset 4.0
+set pad_strap_max_width 29.5          ;# um, TopMetal2 VDD pad strap strips (slit rule: 30)
+set pad_strap_gap 6.0                  ;# um between those strips (TM2.bR: 5)
 set followpin_width 0.44
 set strap1_width 6.0                   ;# TopMetal1, vertical, whole core
 set strap1_pitch 100.0                 ;# per net, halved over the spine and the FFE ends
