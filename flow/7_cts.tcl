@@ -260,23 +260,34 @@ place_at $leaf $x $y
 set leaf_net [odb::dbNet_create $block clock_leaf_bus_net]
 $leaf_net setSigType CLOCK
 [$leaf findITerm X] connect $leaf_net
+# The falling-edge capture bank of the input bus sits behind an inverter and
+# is clocked by the falling edge of the input clock pad, which the pad's
+# Liberty gives 1.1 ns (slow) to 0.45 ns (fast) more delay than the rising
+# edge at a 1 ns input transition. Hung below the balanced leaf tree with the
+# rising bank, the falling bank reached its registers 1.3 ns after the mean of
+# the bus clock (the port registers' limit is 0.625 ns). Its inverter stays on
+# the bus clock net, ahead of the leaf buffer and its delay cells, and is not
+# balanced with the leaf group, so that the shorter tree makes up for the
+# slower pad edge at every corner.
 set bus_sinks {}
+set fall_banks 0
 foreach iterm $bus_direct {
-  $iterm disconnect
-  $iterm connect $leaf_net
   if {[clock_pin $iterm]} {
+    $iterm disconnect
+    $iterm connect $leaf_net
     lappend bus_sinks $iterm
     continue
   }
-  # An inverter ahead of the falling-edge capture bank: its flops join the group.
   set output [[$iterm getInst] findITerm Y]
-  if {$output ne "NULL"} {
-    foreach sink [[$output getNet] getITerms] {
-      if {![$sink isOutputSignal] && [clock_pin $sink]} {
-        lappend bus_sinks $sink
-      }
-    }
+  if {$output eq "NULL"} {
+    $iterm disconnect
+    $iterm connect $leaf_net
+    continue
   }
+  incr fall_banks
+}
+if {$fall_banks != 1} {
+  error "expected one inverter ahead of the falling-edge bus capture bank on the bus clock, found $fall_banks"
 }
 add_roots [$leaf findITerm A] $bus_sinks
 dict set bus_roots [$leaf findITerm A] 1
@@ -346,6 +357,38 @@ foreach net [$block getNets] {
 }
 puts "$fanout_split buffers split clock nets over a fanout of $cts_cluster_size"
 
+# LONG LEAF NETS
+# Some leaf clusters span several hundred um (a deskew unit's write registers
+# lie along its SRAMs), and a buf_8 at their root left 157 ps of slew at the
+# farthest clock pin at the typical corner (limit 150 ps). Such leaf drivers
+# become buf_16.
+set upsized 0
+set strong_master [$db findMaster $cts_long_leaf_buffer]
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ne $cts_sink_buffer} continue
+  set xs {}
+  set ys {}
+  set leaf 1
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal] && ![clock_pin $iterm]} {
+      set leaf 0
+    }
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if {!$leaf} continue
+  set span [um [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+  if {$span > $cts_long_leaf_span} {
+    [$driver getInst] swapMaster $strong_master
+    incr upsized
+  }
+}
+puts "$upsized leaf drivers over $cts_long_leaf_span um of half-perimeter became $cts_long_leaf_buffer"
+detailed_placement
+
 # TEST CLOCK INPUT OF THE BUS CLOCK MUX
 # In test_mode the bus tree hangs below its mux, a whole tree deeper than the
 # core sinks. The mux's test input is fed straight from the pad net, ahead of
@@ -368,6 +411,37 @@ foreach mux {u_core.u_in_clock_mux.u_cell} {
   $pin connect $feed_net
 }
 detailed_placement
+
+# TEST CLOCK INPUT OF THE DIVIDED CLOCK MUX
+# In shift the divided-clock sinks hang on core_clk through their mux, whose
+# test input is a load of the pad net, and they reached their clock pins up
+# to 0.7 ns before the latest core sink (run B). That input becomes a root of
+# its own, with every sink below the mux, so that balancing puts its delay
+# cells there, where they lie in the clock path in test_mode only.
+proc sinks_below {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    if {[clock_pin $iterm]} {
+      lappend sinks $iterm
+      continue
+    }
+    foreach output {X Y} {
+      set next [[$iterm getInst] findITerm $output]
+      if {$next ne "NULL" && [$next getNet] ne "NULL"} {
+        lappend sinks {*}[sinks_below [$next getNet]]
+      }
+    }
+  }
+  return $sinks
+}
+set div4_mux [$block findInst u_core.u_div4_clock_mux.u_cell]
+set div4_sinks [sinks_below [[$div4_mux findITerm X] getNet]]
+if {[llength $div4_sinks] == 0} {
+  error "no clock sinks below u_core.u_div4_clock_mux.u_cell"
+}
+add_roots [$div4_mux findITerm A1] $div4_sinks
+puts "[llength $div4_sinks] divided-clock sinks balanced at the test input of their mux"
 
 # LATENCY BALANCING
 # The pad tree reaches the taps, and the leaf trees below them reach their

@@ -85,6 +85,8 @@ set cts_tap_grid 4                     ;# tap regions per core side
 set cts_min_group 4                    ;# sinks for a leaf buffer or gate copy of its own
 set cts_tap_buffer sg13g2_buf_16
 set cts_leaf_buffer sg13g2_buf_8
+set cts_long_leaf_buffer sg13g2_buf_16   ;# leaf driver of a cluster that spans more than
+set cts_long_leaf_span 400             ;# um of half-perimeter
 set cts_balance_rounds 8
 set cts_delay_cells {sg13g2_dlygate4sd3_1 0.62 sg13g2_dlygate4sd2_1 0.42 sg13g2_dlygate4sd1_1 0.26 sg13g2_buf_2 0.13 sg13g2_buf_1 0.09}
 set setup_margin 0.05                  ;# ns

@@ -62,38 +62,40 @@ foreach inst [$block getInsts] {
   }
 }
 
-# The arrival of the rising edge of core_clk at each sink, from the core_clk
-# port, whichever transition it makes there. The falling-edge flops behind an
-# inverter are measured on the same edge, so that the pad's slower falling
-# output does not count as skew.
+# The arrival at each sink of its active edge, the rising transition at its
+# clock pin, from the core_clk port, and the port edge that makes it. A
+# falling-edge flop behind an inverter is thus measured from the falling edge
+# of core_clk, with the pad's slower falling output, as sign-off measures port
+# registers. The falling edge's time in the waveform (half the period) is
+# taken off.
 proc core_arrival {pin scene} {
   sta::redirect_string_begin
   sta::report_arrival -scene $scene -digits 4 $pin
   set text [sta::redirect_string_end]
-  if {![regexp -line {^\(core_clk \^\) r (\S+):(\S+) f (\S+):(\S+)} $text -> rise_early rise_late fall_early fall_late]} {
-    return {}
+  if {[regexp -line {^\(core_clk \^\) r (\S+):(\S+) f} $text -> early late] && [string is double -strict $late]} {
+    return [list rise $early $late]
   }
-  if {[string is double -strict $rise_late]} {
-    return [list $rise_early $rise_late]
+  if {[regexp -line {^\(core_clk v\) r (\S+):(\S+) f} $text -> early late] && [string is double -strict $late]} {
+    set half [expr {[get_property [get_clocks core_clk] period] / 2.0}]
+    return [list fall [expr {$early - $half}] [expr {$late - $half}]]
   }
-  return [list $fall_early $fall_late]
+  return {}
 }
 
 set report [open $report_file w]
 puts $report [format "%-6s %-5s %6s %9s %9s %8s  %s" mode corner sinks min_ns max_ns skew_ns result]
-puts $report "       (rising edge of core_clk from its port, without derates)"
+puts $report "       (active edge at each sink from the core_clk port, without derates)"
 set failures 0
 foreach mode $modes {
   set scene ${mode}_$corner
   sta::set_cmd_scene [sta::find_scene ${mode}_$corner]
-  set earliest 1e9
-  set latest -1e9
   set sinks 0
   set kinds {}
+  set edges {}
   foreach {pin kind} $sink_pins {
     set arrival [core_arrival $pin $scene]
     if {$arrival eq ""} continue
-    lassign $arrival early late
+    lassign $arrival edge early late
     incr sinks
     if {![dict exists $kinds $kind]} {
       dict set kinds $kind [list 0 $early $late]
@@ -101,24 +103,41 @@ foreach mode $modes {
     lassign [dict get $kinds $kind] count kind_early kind_late
     dict set kinds $kind [list [incr count] [expr {min($kind_early, $early)}] [expr {max($kind_late, $late)}]]
     if {$kind eq "gate"} continue
-    if {$early < $earliest} {
-      set earliest $early
-      set earliest_pin [get_full_name $pin]
+    set name [get_full_name $pin]
+    if {![dict exists $edges $edge]} {
+      dict set edges $edge [list 0 $early $name $late $name]
     }
-    if {$late > $latest} {
-      set latest $late
-      set latest_pin [get_full_name $pin]
+    lassign [dict get $edges $edge] count edge_early early_pin edge_late late_pin
+    if {$early < $edge_early} {
+      set edge_early $early
+      set early_pin $name
     }
+    if {$late > $edge_late} {
+      set edge_late $late
+      set late_pin $name
+    }
+    dict set edges $edge [list [incr count] $edge_early $early_pin $edge_late $late_pin]
   }
   if {$sinks == 0} {
     puts $report "$mode $corner: no sink of core_clk found"
     incr failures
     continue
   }
-  # Skew is taken over the registers, latches and SRAM clock pins. A clock
-  # gate's own clock pin lies a leaf tree above the flops that it drives, so
-  # it is held to the insertion limit and listed on its own line.
-  set skew [expr {$latest - $earliest}]
+  # Skew is taken over the registers, latches and SRAM clock pins clocked by
+  # the same edge of the port, since only those launch and capture on one
+  # edge; a falling-edge bank has half a period to and from the rest, and is
+  # held to the same skew among its own sinks. A clock gate's own clock pin
+  # lies a leaf tree above the flops that it drives, so it is held to the
+  # insertion limit and listed on its own line.
+  set earliest 1e9
+  set latest -1e9
+  set skew 0.0
+  dict for {edge values} $edges {
+    lassign $values count edge_early early_pin edge_late late_pin
+    set earliest [expr {min($earliest, $edge_early)}]
+    set latest [expr {max($latest, $edge_late)}]
+    set skew [expr {max($skew, $edge_late - $edge_early)}]
+  }
   set insertion $latest
   if {[dict exists $kinds gate]} {
     set insertion [expr {max($latest, [lindex [dict get $kinds gate] 2])}]
@@ -133,8 +152,12 @@ foreach mode $modes {
     lassign $values count kind_early kind_late
     puts $report [format "       %-6s %6d %9.3f %9.3f %8.3f" $kind $count $kind_early $kind_late [expr {$kind_late - $kind_early}]]
   }
-  puts $report "       earliest $earliest_pin"
-  puts $report "       latest   $latest_pin"
+  dict for {edge values} $edges {
+    lassign $values count edge_early early_pin edge_late late_pin
+    puts $report [format "       %-4s edge of the port: %d sinks, skew %.3f ns" $edge $count [expr {$edge_late - $edge_early}]]
+    puts $report "         earliest $early_pin"
+    puts $report "         latest   $late_pin"
+  }
 }
 puts $report "limits: insertion $insertion_limit ns from the core_clk port, skew $skew_limit ns"
 
