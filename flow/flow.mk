@@ -230,6 +230,7 @@ final-checks: $(FINAL_ODB) $(FINAL_GDS)
 	    openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit scripts/clock_report.tcl || exit 1; \
 	done
 	CHECK_DB=$(FINAL_ODB) openroad -no_init -no_splash -exit scripts/check_layout.tcl
+	CHECK_DB=$(FINAL_ODB) CHECK_CHAINS=$(FLOW_REPORTS)/scan_chains.txt openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
 # Each measurement must fail once on a deliberately bad input.
 final-checks-fail: $(FINAL_ODB)
@@ -245,7 +246,12 @@ final-checks-fail: $(FINAL_ODB)
 	  cat $(FLOW_LOGS)/check_layout_fault.log; echo "check_layout passed a layout with a missing pad and extra cells"; exit 1; fi
 	@grep 'FAIL utilization' $(FLOW_LOGS)/check_layout_fault.log
 	@grep 'FAIL pads' $(FLOW_LOGS)/check_layout_fault.log
-	@echo "clock_report and check_layout caught the faults"
+	FAULT_INPUT=$(FINAL_ODB) FAULT_OUTPUT=$(FLOW_BUILD)/fault_topmetal1.odb openroad -no_init -no_splash -exit tests/faults/signal_on_topmetal1.tcl
+	@if CHECK_DB=$(FLOW_BUILD)/fault_topmetal1.odb openroad -no_init -no_splash -exit scripts/check_floorplan.tcl \
+	    > $(FLOW_LOGS)/check_floorplan_routed_fault.log 2>&1; then \
+	  cat $(FLOW_LOGS)/check_floorplan_routed_fault.log; echo "check_floorplan passed a signal wire on TopMetal1"; exit 1; fi
+	@grep 'FAIL routing_layers' $(FLOW_LOGS)/check_floorplan_routed_fault.log
+	@echo "clock_report, check_layout and check_floorplan caught the faults"
 
 # FLOORPLAN AND SCAN TARGETS
 floorplan-check: $(CHAINS_DB)
