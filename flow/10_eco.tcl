@@ -58,11 +58,31 @@ set antennas [ant::antenna_violation_count]
 puts [format "routed, $corner corner: setup %.3f ns, hold %.3f ns, %d slew or capacitance violations, %d antenna violations" \
   $setup $hold $electrical $antennas]
 
+# Only the named cells (a dict of instance names) move, each with a site of
+# room either side, so that no pin of a routed neighbour loses its access;
+# every other placed cell is locked meanwhile.
+proc legalize_only {movable} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $movable [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  if {[dict size $movable]} {
+    set_placement_padding -instances [get_cells [lmap name [dict keys $movable] {string map {\\ {}} $name}]] -left 1 -right 1
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+}
+
 if {$setup < 0 || $hold < 0 || $electrical > 0 || $antennas > 0} {
   # A metal and placement ECO: repair on the extracted parasitics, then route
   # again only the nets whose pins were added, resized or moved.
   set before {}
-  set locked {}
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
   }
@@ -72,7 +92,11 @@ if {$setup < 0 || $hold < 0 || $electrical > 0 || $antennas > 0} {
   foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
   }
-  global_route -start_incremental
+  # The incremental global route may end with a little overflow where the
+  # nets on SRAM and pad pins are all routed again (GRT-0116 stopped the fast
+  # session of run E); the detailed router clears it, and its violations are
+  # reported below and by sign-off's DRC.
+  global_route -start_incremental -allow_congestion
   # Slew, capacitance and setup are slow-corner matters and are repaired in
   # the slow session only: a repair at the fast corner once chose a buf_1 for
   # a 470 um net to SRAM pins, which read 2.25 ns at slow against 0.6 ns.
@@ -81,28 +105,15 @@ if {$setup < 0 || $hold < 0 || $electrical > 0 || $antennas > 0} {
     repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
   }
   repair_timing -hold -hold_margin $hold_margin
-  # Only the new and resized cells move, each with a site of room either
-  # side, so that no pin of a routed neighbour loses its access.
   set moved {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
-      if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-      }
-    } elseif {[string match CORE* [[$inst getMaster] getType]]} {
-      lappend moved [string map {\\ {}} $name]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} continue
+    if {[string match CORE* [[$inst getMaster] getType]]} {
+      dict set moved $name 1
     }
   }
-  if {[llength $moved]} {
-    set_placement_padding -instances [get_cells $moved] -left 1 -right 1
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement -verbose
+  legalize_only $moved
 
   set touched {}
   foreach inst [$block getInsts] {
@@ -154,44 +165,36 @@ if {$setup < 0 || $hold < 0 || $electrical > 0 || $antennas > 0} {
       }
     }
     close $file
-    global_route -start_incremental
+    global_route -start_incremental -allow_congestion
     set diodes {}
     foreach name [dict keys $diode_nets] {
       set net [$block findNet $name]
       if {$net eq "NULL"} continue
       foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] getType] eq "BLOCK"} continue
-        set diode [odb::dbInst_create $block $diode_master eco_antenna_${corner}_[llength $diodes]]
+        set diode [odb::dbInst_create $block $diode_master eco_antenna_${corner}_[dict size $diodes]]
         lassign [[$iterm getInst] getLocation] x y
         $diode setLocation $x $y
         $diode setPlacementStatus PLACED
         [$diode findITerm A] connect $net
-        lappend diodes [$diode getName]
+        dict set diodes [$diode getName] 1
       }
       if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
       }
     }
     global_connect
-    set locked {}
-    foreach inst [$block getInsts] {
-      if {[$inst getPlacementStatus] eq "PLACED" && [$inst getName] ni $diodes} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-      }
-    }
-    set_placement_padding -instances [get_cells $diodes] -left 1 -right 1
-    detailed_placement
-    foreach inst $locked {
-      $inst setPlacementStatus PLACED
-    }
+    legalize_only $diodes
     global_route -end_incremental
     detailed_route \
       -droute_end_iter $route_end_iteration -output_drc $reports/eco_drc.rpt -verbose 1
     check_antennas -report_file $reports/eco_antenna_$corner.rpt
-    puts "[llength $diodes] diodes on [dict size $diode_nets] nets"
+    puts "[dict size $diodes] diodes on [dict size $diode_nets] nets"
   }
   puts "antenna violations after the ECO: [ant::antenna_violation_count]"
+  set file [open $reports/eco_drc.rpt]
+  puts "routing violations after the ECO: [regexp -all -line {^\s*violation type} [read $file]]"
+  close $file
   filler_placement $fill_cells
   global_connect
   check_placement -verbose
