@@ -94,9 +94,10 @@ if {$setup < 0 || $hold < 0 || $electrical > 0 || $antennas > 0} {
   }
   # The incremental global route may end with a little overflow where the
   # nets on SRAM and pad pins are all routed again (GRT-0116 stopped the fast
-  # session of run E); the detailed router clears it, and its violations are
-  # reported below and by sign-off's DRC.
-  global_route -start_incremental -allow_congestion
+  # session of run E). Each -end_incremental below allows it (the tool reads
+  # the flag at every call), the detailed router clears it, and the stage
+  # prints the routing violations left in eco_drc.rpt.
+  global_route -start_incremental
   # Slew, capacitance and setup are slow-corner matters and are repaired in
   # the slow session only: a repair at the fast corner once chose a buf_1 for
   # a 470 um net to SRAM pins, which read 2.25 ns at slow against 0.6 ns.
@@ -145,7 +146,7 @@ if {$setup < 0 || $hold < 0 || $electrical > 0 || $antennas > 0} {
     }
   }
   puts "[dict size $touched] nets routed again"
-  global_route -end_incremental
+  global_route -end_incremental -allow_congestion
   detailed_route \
     -droute_end_iter $route_end_iteration -output_drc $reports/eco_drc.rpt -verbose 1
   check_antennas -report_file $reports/eco_antenna_$corner.rpt
@@ -165,7 +166,7 @@ if {$setup < 0 || $hold < 0 || $electrical > 0 || $antennas > 0} {
       }
     }
     close $file
-    global_route -start_incremental -allow_congestion
+    global_route -start_incremental
     set diodes {}
     foreach name [dict keys $diode_nets] {
       set net [$block findNet $name]
@@ -185,7 +186,7 @@ if {$setup < 0 || $hold < 0 || $electrical > 0 || $antennas > 0} {
     }
     global_connect
     legalize_only $diodes
-    global_route -end_incremental
+    global_route -end_incremental -allow_congestion
     detailed_route \
       -droute_end_iter $route_end_iteration -output_drc $reports/eco_drc.rpt -verbose 1
     check_antennas -report_file $reports/eco_antenna_$corner.rpt
