@@ -224,13 +224,16 @@ $(FINAL_GDS): $(FLOW_STAMPS)/gds.md5
 	$(call run_stage,12_activ_fill,env FILL_INPUT=$(METAL_FILLED_GDS) FILL_OUTPUT=$@ FILL_TOP=konya_dfe klayout -zz -r flow/fill_gds.py)
 
 # MEASUREMENTS ON THE FINAL LAYOUT
+# Every measurement runs, at every corner, even after one has failed; the
+# target fails if any did.
 final-checks: $(FINAL_ODB) $(FINAL_GDS)
-	for corner in slow typ fast; do \
+	@status=0; for corner in slow typ fast; do \
 	  CLOCK_CORNER=$$corner CLOCK_DB=$(FINAL_ODB) CLOCK_SPEF=$(FLOW_BUILD)/final_$$corner.spef CLOCK_REPORT=$(FLOW_REPORTS)/clock_$$corner.txt \
-	    openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit scripts/clock_report.tcl || exit 1; \
-	done
-	CHECK_DB=$(FINAL_ODB) openroad -no_init -no_splash -exit scripts/check_layout.tcl
-	CHECK_DB=$(FINAL_ODB) CHECK_CHAINS=$(FLOW_REPORTS)/scan_chains.txt openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+	    openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit scripts/clock_report.tcl || status=1; \
+	done; \
+	CHECK_DB=$(FINAL_ODB) openroad -no_init -no_splash -exit scripts/check_layout.tcl || status=1; \
+	CHECK_DB=$(FINAL_ODB) CHECK_CHAINS=$(FLOW_REPORTS)/scan_chains.txt openroad -no_init -no_splash -exit scripts/check_floorplan.tcl || status=1; \
+	exit $$status
 
 # Each measurement must fail once on a deliberately bad input.
 final-checks-fail: $(FINAL_ODB)
