@@ -146,7 +146,7 @@ puts "removed $removed grid shapes over pads other than core supply pads"
 # at the ring at 1.25 times the virus power, against 11 mV on VSS). Each VDD
 # pad gets a TopMetal2 strap as wide as its bar, from the bar across the VDD
 # ring. Where the ring side runs on TopMetal1 (east and west), arrays of the
-# grid's own 14 by 20 um TopVia2 via join them, one per strip.
+# grid's own TopVia2 via join them, one per strip.
 set vdd_net [$block findNet VDD]
 set ring_boxes {}
 foreach swire [$vdd_net getSWires] {
@@ -156,15 +156,21 @@ foreach swire [$vdd_net getSWires] {
     }
   }
 }
+# The via is the grid's own TopVia2 array as wide as the ring, the tallest
+# that fits a strip.
 set ring_via NULL
 foreach via [$block getVias] {
-  if {[$via getName] eq "via6_7_14000_20000_10_7_1960_1960"} {
+  set box [$via getBBox]
+  if {[[$via getBottomLayer] getName] ne "TopMetal1" || [[$via getTopLayer] getName] ne "TopMetal2" ||
+      [$box getDX] != [dbu $ring_width] || [$box getDY] > [dbu $pad_strap_max_width]} continue
+  if {$ring_via eq "NULL" || [$box getDY] > [[$ring_via getBBox] getDY]} {
     set ring_via $via
   }
 }
 if {$ring_via eq "NULL"} {
-  error "the grid has no 14 by 20 um TopVia2 via to join the VDD pad straps to the ring"
+  error "the grid has no TopVia2 via as wide as the ring ($ring_width um) to join the VDD pad straps to it"
 }
+puts "VDD pad straps join the ring by [$ring_via getName]"
 set core_box [$block getCoreArea]
 set strap_wire [odb::dbSWire_create $vdd_net ROUTED]
 set vdd_straps 0
@@ -276,6 +282,170 @@ foreach inst [$block getInsts] {
 puts "VDD straps on $vdd_straps pads"
 if {$vdd_straps != 6} {
   error "VDD straps on $vdd_straps pads, expected 6"
+}
+
+# VSS PAD STRAPS
+# A core supply pad's vss rail, nearest the core, is on TopMetal1 and lower
+# metals only. On the north and south sides both rings run on TopMetal2 with
+# VDD outside, so the grid generator could not reach the VSS ring from the
+# VSS pads there, and the VSS ring was fed from the east and west VSS pads
+# alone (own drop check on run E: VSS 33.9 mV at 1.25 times the virus power,
+# limit 24 mV). Each north and south VSS pad gets TopMetal1 strips from its
+# vss rail, under the VDD ring, to the far edge of the VSS ring, in the gaps
+# that the VDD TopMetal1 straps leave ($pad_strap_space um from them), each at
+# most $pad_strap_max_width um wide and $pad_strap_gap um apart, and joined to
+# the ring by the grid's own TopVia2 vias, as wide as a TopMetal1 strap and as
+# tall as the ring, $pad_strap_via_pitch um apart and 2 um clear of the grid's
+# own vias there.
+set topmetal1 [$tech findLayer TopMetal1]
+set vss_net [$block findNet VSS]
+set vss_ring_boxes {}
+foreach swire [$vss_net getSWires] {
+  foreach sbox [$swire getWires] {
+    if {![$sbox isVia] && [$sbox getWireShapeType] eq "RING"} {
+      lappend vss_ring_boxes $sbox
+    }
+  }
+}
+set strip_via NULL
+foreach via [$block getVias] {
+  set box [$via getBBox]
+  if {[[$via getBottomLayer] getName] eq "TopMetal1" && [[$via getTopLayer] getName] eq "TopMetal2" &&
+      [$box getDX] == [dbu $strap1_width] && [$box getDY] == [dbu $ring_width]} {
+    set strip_via $via
+  }
+}
+if {$strip_via eq "NULL"} {
+  error "the grid has no $strap1_width by $ring_width um TopVia2 via to join the VSS pad strips to the ring"
+}
+# TopMetal1 shapes of VDD, which the strips keep clear of.
+set vdd_topmetal1 {}
+foreach swire [$vdd_net getSWires] {
+  foreach sbox [$swire getWires] {
+    if {![$sbox isVia] && [[$sbox getTechLayer] getName] eq "TopMetal1"} {
+      lappend vdd_topmetal1 [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+    }
+  }
+}
+# The grid's own TopVia2 vias on VSS, which a strip's vias keep clear of.
+set vss_topvia2 {}
+foreach swire [$vss_net getSWires] {
+  foreach sbox [$swire getWires] {
+    if {[$sbox isVia] && [$sbox getBlockVia] ne "NULL" && [[[$sbox getBlockVia] getTopLayer] getName] eq "TopMetal2"} {
+      lappend vss_topvia2 [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+    }
+  }
+}
+set via_clearance [dbu 2.0]
+set vss_wire [odb::dbSWire_create $vss_net ROUTED]
+set vss_strapped 0
+set vss_strips 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sg13g2_IOPadVss"} continue
+  set pad_box [$inst getBBox]
+  if {[$pad_box yMax] <= [$core_box yMin]} {
+    set side south
+  } elseif {[$pad_box yMin] >= [$core_box yMax]} {
+    set side north
+  } else {
+    continue
+  }
+  set rail NULL
+  foreach shape [[$inst findITerm vss] getGeometries] {
+    lassign $shape layer rect
+    if {[$layer getName] eq "TopMetal1" && [um [$rect dx]] * [um [$rect dy]] > 500.0} {
+      set rail $rect
+    }
+  }
+  if {$rail eq "NULL"} {
+    error "[$inst getName] has no TopMetal1 vss rail"
+  }
+  set segment NULL
+  foreach sbox $vss_ring_boxes {
+    if {[$sbox getDX] <= [$sbox getDY]} continue
+    if {($side eq "south" && [$sbox yMax] <= [$core_box yMin] && [$sbox yMin] >= [$pad_box yMax]) ||
+        ($side eq "north" && [$sbox yMin] >= [$core_box yMax] && [$sbox yMax] <= [$pad_box yMin])} {
+      set segment $sbox
+    }
+  }
+  if {$segment eq "NULL"} {
+    error "no VSS ring segment between [$inst getName] and the core"
+  }
+  if {$side eq "south"} {
+    set y0 [$rail yMin]
+    set y1 [$segment yMax]
+  } else {
+    set y0 [$segment yMin]
+    set y1 [$rail yMax]
+  }
+  # Free spans across the rail, clear of every VDD TopMetal1 shape that
+  # reaches the strips' height.
+  set space [dbu $pad_strap_space]
+  set spans [list [list [$rail xMin] [$rail xMax]]]
+  foreach box $vdd_topmetal1 {
+    lassign $box bx0 by0 bx1 by1
+    if {$by1 + $space <= $y0 || $by0 - $space >= $y1} continue
+    set cut {}
+    foreach span $spans {
+      lassign $span sx0 sx1
+      if {$bx1 + $space <= $sx0 || $bx0 - $space >= $sx1} {
+        lappend cut $span
+        continue
+      }
+      if {$bx0 - $space > $sx0} {
+        lappend cut [list $sx0 [expr {$bx0 - $space}]]
+      }
+      if {$bx1 + $space < $sx1} {
+        lappend cut [list [expr {$bx1 + $space}] $sx1]
+      }
+    }
+    set spans $cut
+  }
+  set strips_here 0
+  foreach span $spans {
+    lassign $span sx0 sx1
+    if {$sx1 - $sx0 < [dbu $strap1_width]} continue
+    set strip_gap [dbu $pad_strap_gap]
+    set strips [expr {int(ceil(double($sx1 - $sx0 + $strip_gap) / ([dbu $pad_strap_max_width] + $strip_gap)))}]
+    set strip_width [expr {(($sx1 - $sx0 - ($strips - 1) * $strip_gap) / $strips) / 10 * 10}]
+    set strip_pitch [expr {$strips > 1 ? ($sx1 - $sx0 - $strip_width) / ($strips - 1) : 0}]
+    for {set i 0} {$i < $strips} {incr i} {
+      set lo [expr {$sx0 + $i * $strip_pitch}]
+      set hi [expr {$lo + $strip_width}]
+      odb::dbSBox_create $vss_wire $topmetal1 $lo $y0 $hi $y1 STRIPE
+      # Vias across the strip, centred, where it lies under the ring.
+      set via_pitch [dbu $pad_strap_via_pitch]
+      set vias [expr {int(floor(double($hi - $lo - [dbu $strap1_width]) / $via_pitch)) + 1}]
+      set via_x0 [expr {($lo + $hi) / 2 - ($vias - 1) * $via_pitch / 2}]
+      set via_y [expr {([$segment yMin] + [$segment yMax]) / 2}]
+      set half_x [expr {[[$strip_via getBBox] getDX] / 2}]
+      set half_y [expr {[[$strip_via getBBox] getDY] / 2}]
+      for {set v 0} {$v < $vias} {incr v} {
+        set via_x [expr {$via_x0 + $v * $via_pitch}]
+        set clear 1
+        foreach box $vss_topvia2 {
+          lassign $box bx0 by0 bx1 by1
+          if {$via_x - $half_x - $via_clearance < $bx1 && $bx0 < $via_x + $half_x + $via_clearance &&
+              $via_y - $half_y - $via_clearance < $by1 && $by0 < $via_y + $half_y + $via_clearance} {
+            set clear 0
+          }
+        }
+        if {$clear} {
+          odb::dbSBox_create $vss_wire $strip_via $via_x $via_y STRIPE
+        }
+      }
+      incr strips_here
+    }
+  }
+  if {$strips_here == 0} {
+    error "no room for a VSS strip at [$inst getName]"
+  }
+  incr vss_strips $strips_here
+  incr vss_strapped
+}
+puts "VSS strips: $vss_strips on $vss_strapped north and south pads"
+if {$vss_strapped != 4} {
+  error "VSS strips on $vss_strapped north and south pads, expected 4"
 }
 
 # SUPPLY PINS

@@ -60,6 +60,8 @@ set ring_spacing 4.0
 set ring_core_offset 4.0
 set pad_strap_max_width 29.5          ;# um, TopMetal2 VDD pad strap strips (slit rule: 30)
 set pad_strap_gap 6.0                  ;# um between those strips (TM2.bR: 5)
+set pad_strap_space 5.0                ;# um from a VSS pad strip to a VDD TopMetal1 strap
+set pad_strap_via_pitch 8.0            ;# um between the TopVia2 vias of a VSS pad strip
 set followpin_width 0.44
 set strap1_width 6.0                   ;# TopMetal1, vertical, whole core
 set strap1_pitch 100.0                 ;# per net, halved over the spine and the FFE ends
@@ -85,8 +87,7 @@ set cts_tap_grid 4                     ;# tap regions per core side
 set cts_min_group 4                    ;# sinks for a leaf buffer or gate copy of its own
 set cts_tap_buffer sg13g2_buf_16
 set cts_leaf_buffer sg13g2_buf_8
-set cts_long_leaf_buffer sg13g2_buf_16   ;# leaf driver of a cluster that spans more than
-set cts_long_leaf_span 400             ;# um of half-perimeter
+set cts_long_leaf_span 400             ;# um, half-perimeter of a leaf net's clock pins before it is cut in two
 set cts_balance_rounds 8
 set cts_delay_cells {sg13g2_dlygate4sd3_1 0.62 sg13g2_dlygate4sd2_1 0.42 sg13g2_dlygate4sd1_1 0.26 sg13g2_buf_2 0.13 sg13g2_buf_1 0.09}
 set setup_margin 0.05                  ;# ns
