@@ -358,35 +358,73 @@ foreach net [$block getNets] {
 puts "$fanout_split buffers split clock nets over a fanout of $cts_cluster_size"
 
 # LONG LEAF NETS
-# Some leaf clusters span several hundred um (a deskew unit's write registers
-# lie along its SRAMs), and a buf_8 at their root left 157 ps of slew at the
-# farthest clock pin at the typical corner (limit 150 ps). Such leaf drivers
-# become buf_16.
-set upsized 0
-set strong_master [$db findMaster $cts_long_leaf_buffer]
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} continue
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ne $cts_sink_buffer} continue
-  set xs {}
-  set ys {}
-  set leaf 1
+# Some leaf nets of the tree builder reach sinks far apart: in run E one
+# buf_8 drove two registers of deskew 1's write side at y = 1,600 um and four
+# at y = 1,060 um, and the far clock pins saw 285 ps of slew at slow (run B:
+# 157 ps at typical, limit 150 ps). The clock pins of a leaf net that span
+# more than $cts_long_leaf_span um (half-perimeter) are cut at the widest gap
+# along the longer side into two groups, each behind a leaf buffer of its own
+# at its centre, and the new nets are cut again while they still span more.
+# The tree builder's dummy loads (clkload*) stay on the old net.
+proc leaf_sinks {net} {
+  set sinks {}
   foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal] && ![clock_pin $iterm]} {
-      set leaf 0
+    if {[$iterm isOutputSignal]} continue
+    if {[clock_pin $iterm]} {
+      lappend sinks $iterm
+    } elseif {![string match clkload* [[$iterm getInst] getName]]} {
+      return {}
     }
-    lassign [$iterm getAvgXY] found x y
-    lappend xs $x
-    lappend ys $y
   }
-  if {!$leaf} continue
-  set span [um [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
-  if {$span > $cts_long_leaf_span} {
-    [$driver getInst] swapMaster $strong_master
-    incr upsized
-  }
+  return $sinks
 }
-puts "$upsized leaf drivers over $cts_long_leaf_span um of half-perimeter became $cts_long_leaf_buffer"
+set split_leaves 0
+for {set pass 0} {$pass < 3} {incr pass} {
+  set cut 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} continue
+    set sinks [leaf_sinks $net]
+    if {[llength $sinks] < 2} continue
+    set points [lmap iterm $sinks {
+      lassign [$iterm getAvgXY] found x y
+      list $iterm $x $y
+    }]
+    set xs [lmap point $points {lindex $point 1}]
+    set ys [lmap point $points {lindex $point 2}]
+    set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[um [expr {$dx + $dy}]] <= $cts_long_leaf_span} continue
+    set axis [expr {$dx >= $dy ? 1 : 2}]
+    set points [lsort -integer -index $axis $points]
+    set widest 0
+    set gap -1
+    for {set i 1} {$i < [llength $points]} {incr i} {
+      set step [expr {[lindex $points $i $axis] - [lindex $points [expr {$i - 1}] $axis]}]
+      if {$step > $gap} {
+        set gap $step
+        set widest $i
+      }
+    }
+    foreach group [list [lrange $points 0 [expr {$widest - 1}]] [lrange $points $widest end]] {
+      set pins [lmap point $group {
+        set iterm [lindex $point 0]
+        get_pins [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]
+      }]
+      set x [expr {[tcl::mathop::+ {*}[lmap point $group {lindex $point 1}]] / [llength $group]}]
+      set y [expr {[tcl::mathop::+ {*}[lmap point $group {lindex $point 2}]] / [llength $group]}]
+      set name clock_leaf_split_$split_leaves
+      insert_buffer -buffer_cell $cts_sink_buffer -load_pins $pins -location [list [um $x] [um $y]] \
+        -buffer_name $name -net_name ${name}_net
+      [[lindex $group 0 0] getNet] setSigType CLOCK
+      incr split_leaves
+    }
+    incr cut
+  }
+  puts "long leaf nets, pass $pass: $cut cut in two"
+  if {$cut == 0} break
+}
 detailed_placement
 
 # TEST CLOCK INPUT OF THE BUS CLOCK MUX
