@@ -43,8 +43,9 @@ for instance in top.each_inst():
 layout.delete_cells(list(fill_cells))
 
 # FILLABLE AREA
-# Inside the seal ring, less every cell's outline with the fill margin. Vias
-# hold no device layer and do not count.
+# Inside the seal ring, whose innermost Activ ring lies on its edge, by the
+# fill margin, less every cell's outline with the same margin. Vias hold no
+# device layer and do not count.
 seal = pya.Region(top.begin_shapes_rec(layout.layer(*EDGE_SEAL)))
 if seal.is_empty():
     raise SystemExit("fill_gds: no seal ring in the layout")
@@ -56,7 +57,7 @@ for instance in top.each_inst():
         keep_out.insert(instance.bbox())
 keep_out.merge()
 keep_out.size(um(CELL_MARGIN))
-fillable = (inside - keep_out).merged()
+fillable = (inside.sized(-um(CELL_MARGIN)) - keep_out).merged()
 
 # TILES
 # A grid of tiles over the die, and of those the ones that lie wholly in the
@@ -89,11 +90,19 @@ print(f"fill_gds: {count} tiles over {area / 1e6:.3f} mm2 of fillable area", flu
 # Metal5 (MxFil.h asks for 25%). Squares of 1 um at the rules' least spacing,
 # 0.42 um to each other, to wires and to the first fill (MxFil.a1, MxFil.b),
 # go into what is left, in three passes that each take the remains of the
-# last. TRANS, the no-fill and slit layers and NoMetFiller keep them out as
-# they do the kit's filler.
+# last. Each pass puts its squares on one lattice of 1.42 um from a fixed
+# origin on the 5 nm grid, so that squares of neighbouring free areas keep
+# their spacing and every edge stays on the grid; the later passes' origins
+# are offset by half a pitch. TRANS, the no-fill and slit layers and
+# NoMetFiller keep them out as they do the kit's filler; keep-outs are sized
+# with square corners, so that no corner comes nearer than the spacing.
+# (Run E: with an origin chosen by each free area, 2,000 Metal2 to Metal5
+# squares broke MxFil.b and 4.9 million edges lay off the grid.)
 EXTRA_METALS = (10, 30, 50, 67)     # Metal2 to Metal5
 SQUARE = 1.0
 SPACE = 0.42
+PASS_ORIGINS = ((0.0, 0.0), (0.71, 0.71), (0.71, 0.0))   # um, multiples of 5 nm
+SQUARE_CORNERS = 4         # Region.sized mode: corners kept square
 TRANS = (26, 0)
 NO_METAL_FILL = (160, 0)
 trans = pya.Region(top.begin_shapes_rec(layout.layer(*TRANS)))
@@ -104,19 +113,19 @@ column_step = pya.Vector(0, um(SQUARE + SPACE))
 margin = pya.Vector(um(SPACE), um(SPACE))
 for number in EXTRA_METALS:
     fill_layer = layout.layer(number, 22)
-    keep = (pya.Region(top.begin_shapes_rec(layout.layer(number, 0))).sized(um(SPACE))
-            + pya.Region(top.begin_shapes_rec(fill_layer)).sized(um(SPACE))
+    keep = (pya.Region(top.begin_shapes_rec(layout.layer(number, 0))).sized(um(SPACE), um(SPACE), SQUARE_CORNERS)
+            + pya.Region(top.begin_shapes_rec(fill_layer)).sized(um(SPACE), um(SPACE), SQUARE_CORNERS)
             + pya.Region(top.begin_shapes_rec(layout.layer(number, 23)))
             + pya.Region(top.begin_shapes_rec(layout.layer(number, 24)))
-            + trans.sized(um(1.0)) + no_metal_fill)
+            + trans.sized(um(1.0), um(1.0), SQUARE_CORNERS) + no_metal_fill)
     free = inside - keep
     square = layout.create_cell(f"METAL_FILL_SQUARE_{number}")
     square.shapes(fill_layer).insert(square_box)
     holder = layout.create_cell(f"METAL_FILL_HOLDER_{number}")
-    for _ in range(3):
+    for origin in PASS_ORIGINS:
         remains = pya.Region()
         holder.fill_region(free, square.cell_index(), square_box, row_step, column_step,
-                           None, remains, margin, None, pya.Box())
+                           pya.Point(um(origin[0]), um(origin[1])), remains, margin, None, pya.Box())
         free = remains
     # Drawn into the top cell, like the kit's fill above; flattening with
     # pruning also removes the square cell.
