@@ -76,3 +76,13 @@ One row per flow run that decided something. Setup figures are at the slow corne
      - density only (GFil.g, MxFil.h, Slt.c.TM2)
      - 956,829 (55.96% with SRAMs)
      - first-full-pass.rst
+   * - E
+     - 03f5652
+     - GDS with seal ring and fill; whole sign-off run, recorded in ``signoff.csv``
+     - sign-off +0.053 (flow +0.053 with capacitance scaled as sign-off does)
+     - 0
+     - +0.058 (sign-off)
+     - 0 (12.9% of the routing resource used)
+     - fill only (GFil.d, MxFil.b, fill off the 5 nm grid); density and slits pass
+     - 956,973 (55.96% with SRAMs)
+     - second-full-pass.rst

@@ -4,11 +4,11 @@ Konya-DFE is a four-antenna ATSC 8-VSB diversity decision-feedback equalizer on 
 
 <img src="runs/routed.png" width="360" alt="routed die">
 
-The picture is the routed die of run B (runs/first-full-pass.rst): SRAM rows along the north and south core edges and on the horizontal centre line, the spine between them, pads on all four sides.
+The picture is the routed die of run E (runs/second-full-pass.rst): SRAM rows along the north and south core edges and on the horizontal centre line, the spine between them, pads on all four sides.
 
 ## Status
 
-The die has been taken to a GDS with seal ring and fill, and one whole sign-off run has read it (run B, runs/first-full-pass.rst). It is **not signed off**: the run ended SIGNOFF FAIL, and `signoff/pending` lists every miss with its figure. Fixes for the VDD-VSS short, the density, the slow-corner parasitics and the ECO's slew are committed but have not yet been through a sign-off run. The routing check's top_layer item is a tool item: it counts the signal ports on the kit's TopMetal2 bond pads; `scripts/check_floorplan.tcl` (routing_layers) stands in and finds no signal wire above Metal5.
+The die has been taken to a GDS with seal ring and fill twice, and each GDS has been read by a whole sign-off run (run B, runs/first-full-pass.rst; run E, runs/second-full-pass.rst, whose figures stand in `runs/signoff.csv`). It is **not signed off**: run E ended SIGNOFF FAIL, and `signoff/pending` lists every miss with its figure. On run E setup, hold, LVS, the in_clk port skew, density and every electrical limit pass; the misses are the GDS fill script's own fill (GFil.d at the seal ring, MxFil.b spacing, fill edges off the 5 nm grid), 207 ps of clock-pin slew on one leaf net, and sign-off's top_layer item. The fixes for the first two, and for the VSS drop that the project's own check found (33.9 mV against 24 mV), are committed but have not been through a whole sign-off run. The top_layer item is a tool item: it counts the signal ports on the kit's TopMetal2 bond pads; `scripts/check_floorplan.tcl` (routing_layers) stands in, finds no signal wire above Metal5 on run E, and fails on a wire put on TopMetal1.
 
 RTL freeze: the RTL is frozen at 3b6e78a. After freeze an RTL change needs a reason from a report, a review or a failing test, named in its commit. Outline at 56% utilization from the area measured on run B's routed database (standard cells 956,829 um2 and SRAMs 1,205,201 um2, fill cells left out): core 1,965.6 um square (3,863,583 um2, 55.96%), die 2,691.36 um square, die area 7,243,418 um2; the row and site grid gives no closer core side.
 
@@ -16,15 +16,15 @@ RTL freeze: the RTL is frozen at 3b6e78a. After freeze an RTL change needs a rea
 |---|---|---|---|
 | throughput | 11.0 core cycles per symbol or fewer | 11.0 | bench `+test=workload`, 3b9e920 |
 | cell count | about 32,000 (estimate) | 40,829 standard cells at synthesis, `FFE_TAPS = 16` | P1, 4127634 |
-| setup, slow corner, 5% OCV, 250 ps | 0 ns or better in every mode | sign-off on the routed die: -0.241 ns in func and mbist (4 endpoints), shift met | B, 2510e30 |
-| hold, slow and fast | 0 ns or better | +0.083 ns (sign-off, every mode and corner) | B, 2510e30 |
-| core utilization | 56% | 55.96% on the routed database (standard cells and SRAMs over the core, fill cells left out) | B, 2510e30 |
+| setup, slow corner, 5% OCV, 250 ps | 0 ns or better in every mode | +0.053 ns (sign-off, every mode) | E, 03f5652 |
+| hold, slow and fast | 0 ns or better | +0.058 ns (sign-off, every mode and corner) | E, 03f5652 |
+| core utilization | 56% | 55.96% on the routed database (standard cells and SRAMs over the core, fill cells left out) | E, 03f5652 |
 | die outline | square, fixed at RTL freeze | 2,691.36 um die, 1,965.6 um core, 7,243,418 um2 (frozen) | B, 2510e30 |
-| clock insertion from the pad | 3.5 ns or less | 2.84 ns at slow (func, mbist) | B, 2510e30 |
-| clock skew | 0.6 ns or less | 0.47 ns at slow in func and mbist; 0.70 ns in shift (miss) | B, 2510e30 |
-| static IR drop, 1.25 x virus power | 24 mV per rail | VDD 19.1 mV, VSS 22.3 mV on the placed grid after the VDD pad straps (own check); sign-off ir passes on run B | 7bb6319; B |
+| clock insertion from the pad | 3.5 ns or less | 3.03 ns at slow in func and mbist; 4.02 ns in shift for the falling-edge sinks (miss) | E, 03f5652 |
+| clock skew | 0.6 ns or less | 0.40 ns at slow in func and mbist; 0.66 ns in shift at slow (miss); every mode passes at typical and fast | E, 03f5652 |
+| static IR drop, 1.25 x virus power | 24 mV per rail | VDD 12.3 mV, VSS 33.9 mV (miss) on the routed database (own check); after the VSS pad strips of 964fa8c VSS 13.9 mV on the placed grid; sign-off ir passes | E, 03f5652; 964fa8c |
 | virus draws the most core power | virus above every other run | virus 47.16 mW, workload 43.49 mW (synthesized netlist, estimate) | runs/own-checks.rst, 6aa5003 |
-| routing layers | signals on Metal1 to Metal5 | every routed signal wire on Metal2 to Metal5 (floorplan check); sign-off's top_layer counts the bond-pad ports on TopMetal2 (tool item, open) | B, 2510e30 |
+| routing layers | signals on Metal1 to Metal5 | every routed signal wire on Metal2 to Metal5 (floorplan check); sign-off's top_layer counts the bond-pad ports on TopMetal2 (tool item, open) | E, 03f5652 |
 | mutants | 85% of 30, 70% of 20 in control | 96.7%, 95% | make ci, 7249dba |
 | coverage | 90% lines and branches | 100% lines, 99.6% branches | make ci, 7249dba |
 
