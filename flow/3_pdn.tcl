@@ -147,15 +147,19 @@ puts "removed $removed grid shapes over pads other than core supply pads"
 # pad gets a TopMetal2 strap as wide as its bar, from the bar across the VDD
 # ring. Where the ring side runs on TopMetal1 (east and west), arrays of the
 # grid's own TopVia2 via join them, one per strip.
-set vdd_net [$block findNet VDD]
-set ring_boxes {}
-foreach swire [$vdd_net getSWires] {
-  foreach sbox [$swire getWires] {
-    if {![$sbox isVia] && [$sbox getWireShapeType] eq "RING"} {
-      lappend ring_boxes $sbox
+proc ring_boxes {net} {
+  set boxes {}
+  foreach swire [$net getSWires] {
+    foreach sbox [$swire getWires] {
+      if {![$sbox isVia] && [$sbox getWireShapeType] eq "RING"} {
+        lappend boxes $sbox
+      }
     }
   }
+  return $boxes
 }
+set vdd_net [$block findNet VDD]
+set ring_boxes [ring_boxes $vdd_net]
 # The via is the grid's own TopVia2 array as wide as the ring, the tallest
 # that fits a strip.
 set ring_via NULL
@@ -299,14 +303,7 @@ if {$vdd_straps != 6} {
 # own vias there.
 set topmetal1 [$tech findLayer TopMetal1]
 set vss_net [$block findNet VSS]
-set vss_ring_boxes {}
-foreach swire [$vss_net getSWires] {
-  foreach sbox [$swire getWires] {
-    if {![$sbox isVia] && [$sbox getWireShapeType] eq "RING"} {
-      lappend vss_ring_boxes $sbox
-    }
-  }
-}
+set vss_ring_boxes [ring_boxes $vss_net]
 set strip_via NULL
 foreach via [$block getVias] {
   set box [$via getBBox]
