@@ -86,3 +86,23 @@ One row per flow run that decided something. Setup figures are at the slow corne
      - fill only (GFil.d, MxFil.b, fill off the 5 nm grid); density and slits pass
      - 956,973 (55.96% with SRAMs)
      - second-full-pass.rst
+   * - E2
+     - 46dd6c9 (fill only, on run E's layout)
+     - ``signoff run --only drc`` on run E refilled
+     - as E
+     - as E
+     - as E
+     - as E
+     - 0 (every rule passes)
+     - as E
+     - second-full-pass.rst
+   * - F
+     - 527b9a8 with the fill of 46dd6c9
+     - GDS; sign-off run without drc, bench, coverage, mutants and rtl
+     - sign-off +0.063
+     - 0
+     - +0.095 (sign-off)
+     - 0
+     - not run
+     - 959,375
+     - second-full-pass.rst

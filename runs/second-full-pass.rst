@@ -22,4 +22,21 @@ Own checks on run E (``make -k final-checks final-checks-fail own-checks own-che
 - ir_margin: VDD 12.3 mV, VSS 33.9 mV at 1.25 times the virus power (101.7 mW analysed) against 24 mV. The north and south VSS pads had no strap to the VSS ring (on those sides both rings run on TopMetal2 with VDD outside), so VSS was fed from the east and west pads alone. Sign-off's own ir check passed.
 - Every failing case was caught: clock_report on a delayed flop, check_layout on a missing pad and extra cells, check_floorplan on a signal wire on TopMetal1, xcheck, scan_flush, power_runs and ir_margin on theirs.
 
-Changes made from run E's findings, not yet through a whole sign-off run: TopMetal1 strips from the north and south VSS pads to the VSS ring (964fa8c; VSS 13.9 mV on the placed grid, from 25.9 mV), long leaf nets cut in two at their widest gap (527b9a8), and the fill on fixed lattices on the 5 nm grid, 1.1 um inside the seal ring (46dd6c9).
+Changes made from run E's findings, not yet through a whole sign-off run: TopMetal1 strips from the north and south VSS pads to the VSS ring (964fa8c; VSS 13.9 mV on the placed grid, from 25.9 mV), long leaf nets cut in two at their widest gap (527b9a8), and the fill on fixed lattices on the 5 nm grid, 1.1 um inside the seal ring (46dd6c9). Runs E2 and F below tried them.
+
+E2: the new fill on run E's layout
+----------------------------------
+
+``flow/fill_gds.py`` of 46dd6c9 refilled run E's metal-filled GDS (309,012 / 455,441 / 665,989 / 643,804 second-fill squares on Metal2 to Metal5, against 398,730 / 636,796 / 854,040 / 887,545 before), and ``signoff run --only drc`` read it (52 minutes): every rule of every deck passes, density included (GatPoly 16.92%, Metal2 39.42%, no MxFil.h window under 25%). The check failed only on its stale pending row. This was a partial run on a layout that no committed flow builds as a whole (run E's routing with the new fill), so it signs nothing off.
+
+F: the whole flow with the VSS pad strips and split leaf nets (partial sign-off)
+---------------------------------------------------------------------------------
+
+Run F rebuilt the die from synthesis to the GDS with the scripts of 527b9a8 and the fill of 46dd6c9 (b0033b9 changes the grid script's form only; its DEF is the same byte for byte). ``signoff run --only`` read its layout for gatesim, size, equiv, structure, crossings, placement, macros, grid, routing, antenna, power, ir, lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions and goals; drc, the bench, coverage, mutants and rtl were left out for time (the RTL is as in run E). Verdict SIGNOFF FAIL, a partial run:
+
+- passed: every check above but electrical and goals, LVS and clocks among them (the VSS strips short nothing; no clock pin over 150 ps at typical); setup +0.063 ns, hold +0.095 ns.
+- electrical: slew 1.44 ns at slow (limit 0.595 ns) at A/B_BIST_ADDR[6] of ``u_deskew_1.u_sram_1``, behind a buf_2 wire buffer 500 um from the SRAM that neither the routed ECO nor anything after it replaced. Run E passed this check. Not fixed.
+- goals: an error only because the bench was not run, so no cycles-per-symbol figure existed.
+- routing: top_layer, the tool item.
+
+Own checks on run F's final database: ir_margin at 1.25 times the virus power (101.9 mW analysed) VDD 10.5 mV and VSS 9.4 mV, both under 24 mV (run E: 12.3 and 33.9 mV). clock_report: func and mbist pass at every corner (slow insertion 3.14 ns, skew 0.46 ns); shift fails at slow (rising-edge skew 0.86 ns, deskew 2 write registers late; falling-edge sinks at 4.00 ns) and at typical (0.61 ns). The clock pin of the deskew 2 write gate reads 201 ps at typical in the own report: its drive buffer stands 690 um from it, and run E had upsized that buffer by the rule that F replaced; sign-off counts gate clock pins no further (clocks passed).

@@ -8,7 +8,7 @@ The picture is the routed die of run E (runs/second-full-pass.rst): SRAM rows al
 
 ## Status
 
-The die has been taken to a GDS with seal ring and fill twice, and each GDS has been read by a whole sign-off run (run B, runs/first-full-pass.rst; run E, runs/second-full-pass.rst, whose figures stand in `runs/signoff.csv`). It is **not signed off**: run E ended SIGNOFF FAIL, and `signoff/pending` lists every miss with its figure. On run E setup, hold, LVS, the in_clk port skew, density and every electrical limit pass; the misses are the GDS fill script's own fill (GFil.d at the seal ring, MxFil.b spacing, fill edges off the 5 nm grid), 207 ps of clock-pin slew on one leaf net, and sign-off's top_layer item. The fixes for the first two, and for the VSS drop that the project's own check found (33.9 mV against 24 mV), are committed but have not been through a whole sign-off run. The top_layer item is a tool item: it counts the signal ports on the kit's TopMetal2 bond pads; `scripts/check_floorplan.tcl` (routing_layers) stands in, finds no signal wire above Metal5 on run E, and fails on a wire put on TopMetal1.
+The die has been taken to a GDS with seal ring and fill twice, and each GDS has been read by a whole sign-off run (run B, runs/first-full-pass.rst; run E, runs/second-full-pass.rst, whose figures stand in `runs/signoff.csv`). It is **not signed off**: run E ended SIGNOFF FAIL, and `signoff/pending` lists every miss with its figure. On run E setup, hold, LVS, the in_clk port skew, density and every electrical limit pass; the misses were the GDS fill script's own fill, 207 ps of clock-pin slew on one leaf net, and sign-off's top_layer item. The new fill passes every DRC rule on run E's layout (run E2). Run F, the whole flow with VSS pad strips (the own drop check had read 33.9 mV against 24 mV on run E) and split leaf nets, passes LVS, clocks and the own drop check (VDD 10.5 mV, VSS 9.4 mV) in a partial sign-off run, but 4 SRAM BIST address pins miss their slew limit there; its DRC and a whole run on it are still to come. The top_layer item is a tool item: it counts the signal ports on the kit's TopMetal2 bond pads; `scripts/check_floorplan.tcl` (routing_layers) stands in, finds no signal wire above Metal5 on run E, and fails on a wire put on TopMetal1.
 
 RTL freeze: the RTL is frozen at 3b6e78a. After freeze an RTL change needs a reason from a report, a review or a failing test, named in its commit. Outline at 56% utilization from the area measured on run B's routed database (standard cells 956,829 um2 and SRAMs 1,205,201 um2, fill cells left out): core 1,965.6 um square (3,863,583 um2, 55.96%), die 2,691.36 um square, die area 7,243,418 um2; the row and site grid gives no closer core side.
 
@@ -22,7 +22,7 @@ RTL freeze: the RTL is frozen at 3b6e78a. After freeze an RTL change needs a rea
 | die outline | square, fixed at RTL freeze | 2,691.36 um die, 1,965.6 um core, 7,243,418 um2 (frozen) | B, 2510e30 |
 | clock insertion from the pad | 3.5 ns or less | 3.03 ns at slow in func and mbist; 4.02 ns in shift for the falling-edge sinks (miss) | E, 03f5652 |
 | clock skew | 0.6 ns or less | 0.40 ns at slow in func and mbist; 0.66 ns in shift at slow (miss); every mode passes at typical and fast | E, 03f5652 |
-| static IR drop, 1.25 x virus power | 24 mV per rail | VDD 12.3 mV, VSS 33.9 mV (miss) on the routed database (own check); after the VSS pad strips of 964fa8c VSS 13.9 mV on the placed grid; sign-off ir passes | E, 03f5652; 964fa8c |
+| static IR drop, 1.25 x virus power | 24 mV per rail | VDD 10.5 mV, VSS 9.4 mV on run F's routed database (own check); run E read VSS 33.9 mV (miss) before the VSS pad strips; sign-off ir passes on both | F, 527b9a8; E, 03f5652 |
 | virus draws the most core power | virus above every other run | virus 47.16 mW, workload 43.49 mW (synthesized netlist, estimate) | runs/own-checks.rst, 6aa5003 |
 | routing layers | signals on Metal1 to Metal5 | every routed signal wire on Metal2 to Metal5 (floorplan check); sign-off's top_layer counts the bond-pad ports on TopMetal2 (tool item, open) | E, 03f5652 |
 | mutants | 85% of 30, 70% of 20 in control | 96.7%, 95% | make ci, 7249dba |
