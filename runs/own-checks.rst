@@ -1,7 +1,7 @@
 Own checks on the synthesized netlist and the placed grid
 =========================================================
 
-We ran the project's own checks at commit edeb15e, before the clock tree. Sign-off's own power and IR checks need the routed die and were not run.
+The project's own checks ran at commit edeb15e, before the clock tree. Sign-off's own power and IR checks need the routed die and were not run.
 
 Power of every bench run
 ------------------------

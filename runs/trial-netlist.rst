@@ -6,7 +6,7 @@ Run P1 took the full RTL at ``FFE_TAPS = 16`` (commit 4127634) through synthesis
 Floorplan
 ---------
 
-At the planned 1,845 um core the placed cells and SRAMs filled 62.7% of the core, above the 56% target, so the floorplan check failed that run. We set the core side to 1,965.6 um, which puts the placed utilization at 53.7% (869,000 um2 of cells and 1,205,000 um2 of SRAMs over 3,864,000 um2) and leaves about two points for the clock tree and hold cells. The floorplan script derives the rest from the core side:
+At the planned 1,845 um core the placed cells and SRAMs filled 62.7% of the core, above the 56% target, so the floorplan check failed that run. The core side was then set to 1,965.6 um, which puts the placed utilization at 53.7% (869,000 um2 of cells and 1,205,000 um2 of SRAMs over 3,864,000 um2) and leaves about two points for the clock tree and hold cells. The floorplan script derives the rest from the core side:
 
 .. list-table::
    :header-rows: 1
@@ -49,7 +49,7 @@ The worst path in ``func`` and ``mbist`` was the FFE lane accumulator, a 29-bit 
     u_equalizer.u_ffe_branch_1.gen_lane[0].u_lane.lane_sum[28]/D    7.75
     data required 7.79                                      slack 0.04 (MET)
 
-We replaced the add with a carry-select adder split at the middle bit (commit e91d52a), since 37 ps would not survive the clock tree and the wires. The next placement measures the gain.
+The add was replaced by a carry-select adder split at the middle bit (commit e91d52a), since 37 ps would not survive the clock tree and the wires. The next placement measures the gain.
 
 The power grid, the pads and the SRAM orientations passed the floorplan check (7 of 7), and the check failed as it should on the database with one SRAM turned R0.
 
