@@ -106,6 +106,15 @@ if {$setup < 0 || $hold < 0 || $electrical > 0 || $antennas > 0} {
     repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
   }
   repair_timing -hold -hold_margin $hold_margin
+  # The nets that the repairs make have no parasitics in the extracted file,
+  # so the tool gives them none (EST-0027): in run F the slow session put a
+  # buf_2 on 900 um of BIST address wire, which read 1.44 ns at sign-off
+  # (limit 0.6 ns). Every net is estimated from placement and slew and
+  # capacitance are repaired again, at the slow corner only.
+  if {$corner eq "slow"} {
+    estimate_parasitics -placement
+    repair_test_controls
+  }
   set moved {}
   foreach inst [$block getInsts] {
     set name [$inst getName]

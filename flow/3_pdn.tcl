@@ -158,6 +158,38 @@ proc ring_boxes {net} {
   }
   return $boxes
 }
+# A supply pad's bar or rail: the shape of its pin on the layer that is over
+# 500 um2.
+proc pad_shape {inst pin layer_name} {
+  set found NULL
+  foreach shape [[$inst findITerm $pin] getGeometries] {
+    lassign $shape layer rect
+    if {[$layer getName] eq $layer_name && [um [$rect dx]] * [um [$rect dy]] > 500.0} {
+      set found $rect
+    }
+  }
+  if {$found eq "NULL"} {
+    error "[$inst getName] has no $layer_name $pin shape over 500 um2"
+  }
+  return $found
+}
+# TopMetal2 or TopMetal1 wider than 30 um needs slits (Slt.c.TM2), so a strap
+# across lo to hi is cut into strips of at most $pad_strap_max_width um,
+# $pad_strap_gap um apart (TopMetal2 lines wider than 5 um that run side by
+# side over 50 um need 5 um, TM2.bR), on the 10 nm grid; {lo hi} of each.
+proc strips_across {lo hi} {
+  global pad_strap_gap pad_strap_max_width
+  set strip_gap [dbu $pad_strap_gap]
+  set strips [expr {int(ceil(double($hi - $lo + $strip_gap) / ([dbu $pad_strap_max_width] + $strip_gap)))}]
+  set strip_width [expr {(($hi - $lo - ($strips - 1) * $strip_gap) / $strips) / 10 * 10}]
+  set strip_pitch [expr {$strips > 1 ? ($hi - $lo - $strip_width) / ($strips - 1) : 0}]
+  set result {}
+  for {set i 0} {$i < $strips} {incr i} {
+    set strip_lo [expr {$lo + $i * $strip_pitch}]
+    lappend result [list $strip_lo [expr {$strip_lo + $strip_width}]]
+  }
+  return $result
+}
 set vdd_net [$block findNet VDD]
 set ring_boxes [ring_boxes $vdd_net]
 # The via is the grid's own TopVia2 array as wide as the ring, the tallest
@@ -180,16 +212,7 @@ set strap_wire [odb::dbSWire_create $vdd_net ROUTED]
 set vdd_straps 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "sg13g2_IOPadVdd"} continue
-  set bar NULL
-  foreach shape [[$inst findITerm vdd] getGeometries] {
-    lassign $shape layer rect
-    if {[$layer getName] eq "TopMetal2" && [um [$rect dx]] * [um [$rect dy]] > 500.0} {
-      set bar $rect
-    }
-  }
-  if {$bar eq "NULL"} {
-    error "[$inst getName] has no TopMetal2 vdd bar"
-  }
+  set bar [pad_shape $inst vdd TopMetal2]
   set pad_box [$inst getBBox]
   if {[$pad_box xMax] <= [$core_box xMin]} {
     set side west
@@ -255,23 +278,14 @@ foreach inst [$block getInsts] {
     }
     odb::dbSBox_destroy $wire
   }
-  # TopMetal2 wider than 30 um needs slits (Slt.c.TM2), so the strap is cut
-  # along its length into strips of at most 30 um, 6 um apart (TopMetal2 lines
-  # wider than 5 um that run side by side over 50 um need 5 um, TM2.bR).
+  # The strap is cut along its length into strips (Slt.c.TM2).
   if {$side in {west east}} {
-    set across0 [lindex $strap 1]
-    set across1 [lindex $strap 3]
+    set across [list [lindex $strap 1] [lindex $strap 3]]
   } else {
-    set across0 [lindex $strap 0]
-    set across1 [lindex $strap 2]
+    set across [list [lindex $strap 0] [lindex $strap 2]]
   }
-  set strip_gap [dbu $pad_strap_gap]
-  set strips [expr {int(ceil(double($across1 - $across0 + $strip_gap) / ([dbu $pad_strap_max_width] + $strip_gap)))}]
-  set strip_width [expr {(($across1 - $across0 - ($strips - 1) * $strip_gap) / $strips) / 10 * 10}]
-  set strip_pitch [expr {($across1 - $across0 - $strip_width) / max(1, $strips - 1)}]
-  for {set i 0} {$i < $strips} {incr i} {
-    set lo [expr {$across0 + $i * $strip_pitch}]
-    set hi [expr {$lo + $strip_width}]
+  foreach strip [strips_across {*}$across] {
+    lassign $strip lo hi
     if {$side in {west east}} {
       odb::dbSBox_create $strap_wire $topmetal2 [lindex $strap 0] $lo [lindex $strap 2] $hi STRIPE
       # One of the grid's TopVia2 vias joins each strip to the TopMetal1 ring.
@@ -334,6 +348,10 @@ foreach swire [$vss_net getSWires] {
   }
 }
 set via_clearance [dbu 2.0]
+set space [dbu $pad_strap_space]
+set via_pitch [dbu $pad_strap_via_pitch]
+set half_x [expr {[[$strip_via getBBox] getDX] / 2}]
+set half_y [expr {[[$strip_via getBBox] getDY] / 2}]
 set vss_wire [odb::dbSWire_create $vss_net ROUTED]
 set vss_strapped 0
 set vss_strips 0
@@ -347,16 +365,7 @@ foreach inst [$block getInsts] {
   } else {
     continue
   }
-  set rail NULL
-  foreach shape [[$inst findITerm vss] getGeometries] {
-    lassign $shape layer rect
-    if {[$layer getName] eq "TopMetal1" && [um [$rect dx]] * [um [$rect dy]] > 500.0} {
-      set rail $rect
-    }
-  }
-  if {$rail eq "NULL"} {
-    error "[$inst getName] has no TopMetal1 vss rail"
-  }
+  set rail [pad_shape $inst vss TopMetal1]
   set segment NULL
   foreach sbox $vss_ring_boxes {
     if {[$sbox getDX] <= [$sbox getDY]} continue
@@ -377,7 +386,6 @@ foreach inst [$block getInsts] {
   }
   # Free spans across the rail, clear of every VDD TopMetal1 shape that
   # reaches the strips' height.
-  set space [dbu $pad_strap_space]
   set spans [list [list [$rail xMin] [$rail xMax]]]
   foreach box $vdd_topmetal1 {
     lassign $box bx0 by0 bx1 by1
@@ -402,21 +410,13 @@ foreach inst [$block getInsts] {
   foreach span $spans {
     lassign $span sx0 sx1
     if {$sx1 - $sx0 < [dbu $strap1_width]} continue
-    set strip_gap [dbu $pad_strap_gap]
-    set strips [expr {int(ceil(double($sx1 - $sx0 + $strip_gap) / ([dbu $pad_strap_max_width] + $strip_gap)))}]
-    set strip_width [expr {(($sx1 - $sx0 - ($strips - 1) * $strip_gap) / $strips) / 10 * 10}]
-    set strip_pitch [expr {$strips > 1 ? ($sx1 - $sx0 - $strip_width) / ($strips - 1) : 0}]
-    for {set i 0} {$i < $strips} {incr i} {
-      set lo [expr {$sx0 + $i * $strip_pitch}]
-      set hi [expr {$lo + $strip_width}]
+    set via_y [expr {([$segment yMin] + [$segment yMax]) / 2}]
+    foreach strip [strips_across $sx0 $sx1] {
+      lassign $strip lo hi
       odb::dbSBox_create $vss_wire $topmetal1 $lo $y0 $hi $y1 STRIPE
       # Vias across the strip, centred, where it lies under the ring.
-      set via_pitch [dbu $pad_strap_via_pitch]
       set vias [expr {int(floor(double($hi - $lo - [dbu $strap1_width]) / $via_pitch)) + 1}]
       set via_x0 [expr {($lo + $hi) / 2 - ($vias - 1) * $via_pitch / 2}]
-      set via_y [expr {([$segment yMin] + [$segment yMax]) / 2}]
-      set half_x [expr {[[$strip_via getBBox] getDX] / 2}]
-      set half_y [expr {[[$strip_via getBBox] getDY] / 2}]
       for {set v 0} {$v < $vias} {incr v} {
         set via_x [expr {$via_x0 + $v * $via_pitch}]
         set clear 1

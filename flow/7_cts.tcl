@@ -225,6 +225,7 @@ foreach key [lsort [dict keys $groups]] {
 set bus_net [[[$block findInst u_core.u_in_clock_mux.u_cell] findITerm X] getNet]
 set bus_direct {}
 set bus_roots {}
+set write_drive_nets {}
 foreach iterm [$bus_net getITerms] {
   if {[$iterm isOutputSignal]} continue
   set inst [$iterm getInst]
@@ -234,12 +235,19 @@ foreach iterm [$bus_net getITerms] {
       set sink
     }]
     # The write gates lie far apart in their quadrants, so each gets a buffer
-    # of its own beside it, which keeps the edge at its clock pin sharp.
+    # of its own beside it, which keeps the edge at its clock pin sharp. The
+    # tree builder moves a clock gate to the centre of its sinks' bounding
+    # box, so the gate is put there first and its buffer beside it.
+    set xs [lmap sink $sinks {lindex [$sink getAvgXY] 1}]
+    set ys [lmap sink $sinks {lindex [$sink getAvgXY] 2}]
+    set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+    set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+    place_at $inst $x $y
     set drive [odb::dbInst_create $block $leaf_master [$inst getName]_drive]
-    lassign [$inst getLocation] x y
     place_at $drive $x $y
     set drive_net [odb::dbNet_create $block [$inst getName]_drive_net]
     $drive_net setSigType CLOCK
+    dict set write_drive_nets [$drive_net getName] 1
     $iterm disconnect
     [$drive findITerm A] connect $bus_net
     [$drive findITerm X] connect $drive_net
@@ -323,10 +331,46 @@ foreach mode $modes {
   set_propagated_clock [all_clocks]
 }
 
+# The tree builder moves clock gates towards their sinks: in run F the deskew
+# 2 write gate went 690 um from where its drive buffer had been put, and its
+# clock pin read 201 ps of slew at typical. Each bus write gate's drive
+# buffer is put beside its gate again, should the builder have moved it.
+foreach drive_net [dict keys $write_drive_nets] {
+  set net [$block findNet $drive_net]
+  set drive [[$net getFirstOutput] getInst]
+  set loads [lmap iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set iterm
+  }]
+  if {[llength $loads] != 1} {
+    error "$drive_net drives [llength $loads] pins, expected the clock pin of one gate"
+  }
+  lassign [[[lindex $loads 0] getInst] getLocation] x y
+  lassign [$drive getLocation] drive_x drive_y
+  puts [format "%s: gate %.1f um from its drive buffer after the tree builder" [$drive getName] \
+    [um [expr {abs($x - $drive_x) + abs($y - $drive_y)}]]]
+  place_at $drive $x $y
+}
+detailed_placement
+
 # FANOUT
 # The tree builder lets the top buffer of a small subtree drive up to 32
 # others, and Liberty's limit of 8 binds clock nets too. Such loads are split
 # in order of place into groups of eight, each behind a buffer of its own.
+# A group of loads, each {iterm x y}, goes behind a sink buffer of its own at
+# the group's centre, on a new clock net.
+proc buffer_group {group name net_name} {
+  global cts_sink_buffer
+  set pins [lmap entry $group {
+    set iterm [lindex $entry 0]
+    get_pins [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]
+  }]
+  set x [expr {[tcl::mathop::+ {*}[lmap entry $group {lindex $entry 1}]] / [llength $group]}]
+  set y [expr {[tcl::mathop::+ {*}[lmap entry $group {lindex $entry 2}]] / [llength $group]}]
+  insert_buffer -buffer_cell $cts_sink_buffer -load_pins $pins -location [list [um $x] [um $y]] \
+    -buffer_name $name -net_name $net_name
+  [[lindex $group 0 0] getNet] setSigType CLOCK
+}
 set fanout_split 0
 foreach net [$block getNets] {
   set driver [$net getFirstOutput]
@@ -341,16 +385,7 @@ foreach net [$block getNets] {
     set loads [lsort -integer -index 1 [lsort -integer -index 2 $loads]]
     for {set first 0} {$first < [llength $loads]} {incr first $cts_cluster_size} {
       set group [lrange $loads $first [expr {$first + $cts_cluster_size - 1}]]
-      set pins [lmap entry $group {
-        set iterm [lindex $entry 0]
-        get_pins [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]
-      }]
-      set x [expr {[tcl::mathop::+ {*}[lmap entry $group {lindex $entry 1}]] / [llength $group]}]
-      set y [expr {[tcl::mathop::+ {*}[lmap entry $group {lindex $entry 2}]] / [llength $group]}]
-      set name clock_split_$fanout_split
-      insert_buffer -buffer_cell $cts_sink_buffer -load_pins $pins -location [list [um $x] [um $y]] \
-        -buffer_name $name -net_name $name
-      [[lindex $group 0 0] getNet] setSigType CLOCK
+      buffer_group $group clock_split_$fanout_split clock_split_$fanout_split
       incr fanout_split
     }
   }
@@ -408,16 +443,7 @@ for {set pass 0} {$pass < 3} {incr pass} {
       }
     }
     foreach group [list [lrange $points 0 [expr {$widest - 1}]] [lrange $points $widest end]] {
-      set pins [lmap point $group {
-        set iterm [lindex $point 0]
-        get_pins [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]
-      }]
-      set x [expr {[tcl::mathop::+ {*}[lmap point $group {lindex $point 1}]] / [llength $group]}]
-      set y [expr {[tcl::mathop::+ {*}[lmap point $group {lindex $point 2}]] / [llength $group]}]
-      set name clock_leaf_split_$split_leaves
-      insert_buffer -buffer_cell $cts_sink_buffer -load_pins $pins -location [list [um $x] [um $y]] \
-        -buffer_name $name -net_name ${name}_net
-      [[lindex $group 0 0] getNet] setSigType CLOCK
+      buffer_group $group clock_leaf_split_$split_leaves clock_leaf_split_${split_leaves}_net
       incr split_leaves
     }
     incr cut
