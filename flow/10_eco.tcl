@@ -42,7 +42,7 @@ proc violations {} {
   set setup [sta::worst_slack -max]
   set hold [sta::worst_slack -min]
   sta::redirect_string_begin
-  report_check_types -max_slew -max_capacitance -violators
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
   set text [sta::redirect_string_end]
   set electrical 0
   foreach line [split $text "\n"] {
@@ -55,7 +55,7 @@ proc violations {} {
 lassign [violations] setup hold electrical
 check_antennas -report_file $reports/eco_antenna_before.rpt
 set antennas [ant::antenna_violation_count]
-puts [format "routed, $corner corner: setup %.3f ns, hold %.3f ns, %d slew or capacitance violations, %d antenna violations" \
+puts [format "routed, $corner corner: setup %.3f ns, hold %.3f ns, %d slew, capacitance or fanout violations, %d antenna violations" \
   $setup $hold $electrical $antennas]
 
 # Only the named cells (a dict of instance names) move, each with a site of
@@ -77,6 +77,47 @@ proc legalize_only {movable} {
     $inst setPlacementStatus PLACED
   }
   check_placement -verbose
+}
+
+# Antenna gate area of each cell's input pins in the cell LEF, by master/pin.
+proc gate_areas {lef} {
+  set file [open $lef]
+  set areas {}
+  set macro ""
+  set pin ""
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {^MACRO (\S+)} $line -> macro]} continue
+    if {[regexp {^\s*PIN (\S+)} $line -> pin]} continue
+    if {[regexp {ANTENNAGATEAREA ([0-9.]+)} $line -> area] && ![dict exists $areas $macro/$pin]} {
+      dict set areas $macro/$pin $area
+    }
+  }
+  close $file
+  return $areas
+}
+
+# The gate pins over a ratio in a check_antennas report, each {inst pin}
+# with the largest factor by which it is over.
+proc violating_antenna_pins {report} {
+  set file [open $report]
+  set pins {}
+  set pin ""
+  set ratio 0.0
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {^Net: } $line]} {
+      set pin ""
+    } elseif {[regexp {^\s+Pin:\s+(\S+)/([^/\s]+)\s} $line -> inst mterm]} {
+      set pin [list $inst $mterm]
+    } elseif {[regexp {area ratio:\s+([0-9.]+)} $line -> ratio]} {
+    } elseif {$pin ne "" && [regexp {Required ratio:\s+([0-9.]+).*\(VIOLATED\)} $line -> required] && $required > 0} {
+      set factor [expr {$ratio / $required}]
+      if {![dict exists $pins $pin] || [dict get $pins $pin] < $factor} {
+        dict set pins $pin $factor
+      }
+    }
+  }
+  close $file
+  return $pins
 }
 
 if {$setup < 0 || $hold < 0 || $electrical > 0 || $antennas > 0} {
@@ -160,46 +201,75 @@ if {$setup < 0 || $hold < 0 || $electrical > 0 || $antennas > 0} {
     -droute_end_iter $route_end_iteration -output_drc $reports/eco_drc.rpt -verbose 1
   check_antennas -report_file $reports/eco_antenna_$corner.rpt
 
-  # ANTENNA DIODES
-  # A net still over a ratio gets a diode beside each gate that it drives,
-  # with a site of room either side, and is routed again. The tool's own
-  # repair leaves jumpers the router cannot read back, or diodes against a
-  # neighbour's pin.
+  # ANTENNA REPAIR
+  # A buffer or inverter still over a ratio takes the smallest larger size
+  # whose gate area brings the ratio under the limit with a fifth to spare;
+  # any other gate gets a diode beside it. A diode beside every gate of a net
+  # broke the fanout limit of 8 in run G (16 loads on
+  # u_deskew_1.read_data_1[5]). New and resized cells get a site of room
+  # either side and their nets are routed again. The tool's own repair leaves
+  # jumpers the router cannot read back, or diodes against a neighbour's pin.
   if {[ant::antenna_violation_count] > 0} {
+    set areas [gate_areas [lindex $cell_lefs 0]]
     set diode_master [[ord::get_db] findMaster $antenna_cell]
-    set file [open $reports/eco_antenna_$corner.rpt]
-    set diode_nets {}
-    foreach line [split [read $file] "\n"] {
-      if {[regexp {^Net: (\S+)} $line -> name]} {
-        dict set diode_nets $name 1
-      }
-    }
-    close $file
     global_route -start_incremental
-    set diodes {}
-    foreach name [dict keys $diode_nets] {
-      set net [$block findNet $name]
-      if {$net eq "NULL"} continue
-      foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] getType] eq "BLOCK"} continue
-        set diode [odb::dbInst_create $block $diode_master eco_antenna_${corner}_[dict size $diodes]]
-        lassign [[$iterm getInst] getLocation] x y
+    set repaired {}
+    set nets {}
+    set diodes 0
+    set resized 0
+    dict for {pin factor} [violating_antenna_pins $reports/eco_antenna_$corner.rpt] {
+      lassign $pin inst_name mterm
+      set inst [$block findInst $inst_name]
+      if {$inst eq "NULL"} {
+        error "antenna report names $inst_name, which is not in the database"
+      }
+      set net [[$inst findITerm $mterm] getNet]
+      set master [[$inst getMaster] getName]
+      set bigger ""
+      if {[regexp {^(sg13g2_(?:buf|inv)_)(\d+)$} $master -> family size] && [dict exists $areas $master/$mterm]} {
+        set needed [expr {[dict get $areas $master/$mterm] * $factor * 1.2}]
+        foreach candidate [lsort -dictionary [dict keys $areas ${family}*/$mterm]] {
+          set candidate [lindex [split $candidate /] 0]
+          regexp {(\d+)$} $candidate -> candidate_size
+          if {$candidate_size > $size && [dict get $areas $candidate/$mterm] >= $needed &&
+              ($bigger eq "" || $candidate_size < $bigger_size)} {
+            set bigger $candidate
+            set bigger_size $candidate_size
+          }
+        }
+      }
+      if {$bigger ne ""} {
+        $inst swapMaster [[ord::get_db] findMaster $bigger]
+        dict set repaired [$inst getName] 1
+        foreach iterm [$inst getITerms] {
+          if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+            dict set nets [$iterm getNet] 1
+          }
+        }
+        incr resized
+      } else {
+        set diode [odb::dbInst_create $block $diode_master eco_antenna_${corner}_$diodes]
+        lassign [$inst getLocation] x y
         $diode setLocation $x $y
         $diode setPlacementStatus PLACED
         [$diode findITerm A] connect $net
-        dict set diodes [$diode getName] 1
+        dict set repaired [$diode getName] 1
+        dict set nets $net 1
+        incr diodes
       }
+    }
+    foreach net [dict keys $nets] {
       if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
       }
     }
     global_connect
-    legalize_only $diodes
+    legalize_only $repaired
     global_route -end_incremental -allow_congestion
     detailed_route \
       -droute_end_iter $route_end_iteration -output_drc $reports/eco_drc.rpt -verbose 1
     check_antennas -report_file $reports/eco_antenna_$corner.rpt
-    puts "[dict size $diodes] diodes on [dict size $diode_nets] nets"
+    puts "antenna repair: $resized cells upsized, $diodes diodes, [dict size $nets] nets routed again"
   }
   puts "antenna violations after the ECO: [ant::antenna_violation_count]"
   set file [open $reports/eco_drc.rpt]
