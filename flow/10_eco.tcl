@@ -8,6 +8,10 @@ set_thread_count $thread_count
 # then at the fast one, where the in_clk pad's slow falling edge leaves the
 # falling-edge bus capture short of hold.
 set corner $::env(ECO_CORNER)
+# The last pass, at the slow corner on the extracted result of the other two,
+# only upsizes the drivers of nets still over a slew or capacitance limit.
+set last_pass [expr {[info exists ::env(ECO_PASS)] && $::env(ECO_PASS) eq "last"}]
+set pass_name [expr {$last_pass ? "last" : $corner}]
 # The scenes keep the names that the shared repair procedure expects.
 foreach lib [dict get $corner_libs $corner] {
   read_liberty $lib
@@ -45,9 +49,11 @@ proc violations {} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators
   set text [sta::redirect_string_end]
   set electrical 0
+  set ::electrical_pins {}
   foreach line [split $text "\n"] {
     if {[regexp {^(\S+)/(\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)} $line -> inst pin] && ![string match *u_pad_* $inst]} {
       incr electrical
+      lappend ::electrical_pins [list $inst $pin]
     }
   }
   return [list $setup $hold $electrical]
@@ -55,7 +61,7 @@ proc violations {} {
 lassign [violations] setup hold electrical
 check_antennas -report_file $reports/eco_antenna_before.rpt
 set antennas [ant::antenna_violation_count]
-puts [format "routed, $corner corner: setup %.3f ns, hold %.3f ns, %d slew, capacitance or fanout violations, %d antenna violations" \
+puts [format "routed, $pass_name pass: setup %.3f ns, hold %.3f ns, %d slew, capacitance or fanout violations, %d antenna violations" \
   $setup $hold $electrical $antennas]
 
 # Only the named cells (a dict of instance names) move, each with a site of
@@ -120,7 +126,7 @@ proc violating_antenna_pins {report} {
   return $pins
 }
 
-if {$setup < 0 || $hold < 0 || $electrical > 0 || $antennas > 0} {
+if {$last_pass ? $electrical > 0 : ($setup < 0 || $hold < 0 || $electrical > 0 || $antennas > 0)} {
   # A metal and placement ECO: repair on the extracted parasitics, then route
   # again only the nets whose pins were added, resized or moved.
   set before {}
@@ -142,17 +148,48 @@ if {$setup < 0 || $hold < 0 || $electrical > 0 || $antennas > 0} {
   # Slew, capacitance and setup are slow-corner matters and are repaired in
   # the slow session only: a repair at the fast corner once chose a buf_1 for
   # a 470 um net to SRAM pins, which read 2.25 ns at slow against 0.6 ns.
-  if {$corner eq "slow"} {
-    repair_test_controls
-    repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
+  if {$last_pass} {
+    # LAST VIOLATIONS
+    # A net that the repairs left a little over a limit on the extracted
+    # wires (run H: a buf_1 at 0.31 pF against 0.30 pF) gets the next size
+    # of its driver, which adds no net.
+    set upsized {}
+    foreach entry $::electrical_pins {
+      lassign $entry inst_name pin
+      set net [[[$block findInst $inst_name] findITerm $pin] getNet]
+      set driver [[$net getFirstOutput] getInst]
+      set master [[$driver getMaster] getName]
+      if {[dict exists $upsized [$driver getName]] || [regexp {^sg13g2_(s?df|dl|s?lgcp)} $master] ||
+          ![regexp {^(sg13g2_\w+_)(\d+)$} $master -> family size]} continue
+      set bigger ""
+      foreach candidate [[lindex [[ord::get_db] getLibs] 0] getMasters] {
+        if {[regexp {^(sg13g2_\w+_)(\d+)$} [$candidate getName] -> candidate_family candidate_size] &&
+            $candidate_family eq $family && $candidate_size > $size && ($bigger eq "" || $candidate_size < $bigger_size)} {
+          set bigger $candidate
+          set bigger_size $candidate_size
+        }
+      }
+      if {$bigger eq ""} {
+        puts "no larger size of $master for [$driver getName]"
+        continue
+      }
+      $driver swapMaster $bigger
+      dict set upsized [$driver getName] 1
+      puts "[$driver getName]: $master to [$bigger getName] for $inst_name/$pin"
+    }
+  } else {
+    if {$corner eq "slow"} {
+      repair_test_controls
+      repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
+    }
+    repair_timing -hold -hold_margin $hold_margin
   }
-  repair_timing -hold -hold_margin $hold_margin
   # The nets that the repairs make have no parasitics in the extracted file,
   # so the tool gives them none (EST-0027): in run F the slow session put a
   # buf_2 on 900 um of BIST address wire, which read 1.44 ns at sign-off
   # (limit 0.6 ns). Every net is estimated from placement and slew and
   # capacitance are repaired again, at the slow corner only.
-  if {$corner eq "slow"} {
+  if {$corner eq "slow" && !$last_pass} {
     estimate_parasitics -placement
     repair_test_controls
   }
@@ -199,7 +236,7 @@ if {$setup < 0 || $hold < 0 || $electrical > 0 || $antennas > 0} {
   global_route -end_incremental -allow_congestion
   detailed_route \
     -droute_end_iter $route_end_iteration -output_drc $reports/eco_drc.rpt -verbose 1
-  check_antennas -report_file $reports/eco_antenna_$corner.rpt
+  check_antennas -report_file $reports/eco_antenna_$pass_name.rpt
 
   # ANTENNA REPAIR
   # A buffer or inverter still over a ratio takes the smallest larger size
@@ -217,7 +254,7 @@ if {$setup < 0 || $hold < 0 || $electrical > 0 || $antennas > 0} {
     set nets {}
     set diodes 0
     set resized 0
-    dict for {pin factor} [violating_antenna_pins $reports/eco_antenna_$corner.rpt] {
+    dict for {pin factor} [violating_antenna_pins $reports/eco_antenna_$pass_name.rpt] {
       lassign $pin inst_name mterm
       set inst [$block findInst $inst_name]
       if {$inst eq "NULL"} {
@@ -248,7 +285,7 @@ if {$setup < 0 || $hold < 0 || $electrical > 0 || $antennas > 0} {
         }
         incr resized
       } else {
-        set diode [odb::dbInst_create $block $diode_master eco_antenna_${corner}_$diodes]
+        set diode [odb::dbInst_create $block $diode_master eco_antenna_${pass_name}_$diodes]
         lassign [$inst getLocation] x y
         $diode setLocation $x $y
         $diode setPlacementStatus PLACED
@@ -268,7 +305,7 @@ if {$setup < 0 || $hold < 0 || $electrical > 0 || $antennas > 0} {
     global_route -end_incremental -allow_congestion
     detailed_route \
       -droute_end_iter $route_end_iteration -output_drc $reports/eco_drc.rpt -verbose 1
-    check_antennas -report_file $reports/eco_antenna_$corner.rpt
+    check_antennas -report_file $reports/eco_antenna_$pass_name.rpt
     puts "antenna repair: $resized cells upsized, $diodes diodes, [dict size $nets] nets routed again"
   }
   puts "antenna violations after the ECO: [ant::antenna_violation_count]"

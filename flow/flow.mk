@@ -173,7 +173,9 @@ $(ECO_DB): $(FLOW_STAMPS)/eco.md5
 	$(call stage_timing,route,$(ROUTE_DB),spef)
 	$(call run_stage,10_eco_slow,env ECO_CORNER=slow STAGE_INPUT=$(ROUTE_DB) STAGE_OUTPUT=$(FLOW_BUILD)/10_eco_slow.odb ECO_SPEF=$(FLOW_BUILD)/9_route_slow.spef REPORT_DIR=$(FLOW_REPORTS) $(OPENROAD_STAGE) flow/10_eco.tcl)
 	$(call extract_corner,$(FLOW_BUILD)/10_eco_slow.odb,10,fast)
-	$(call run_stage,10_eco_fast,env ECO_CORNER=fast STAGE_INPUT=$(FLOW_BUILD)/10_eco_slow.odb STAGE_OUTPUT=$@ ECO_SPEF=$(FLOW_BUILD)/10_eco_slow_fast.spef REPORT_DIR=$(FLOW_REPORTS) $(OPENROAD_STAGE) flow/10_eco.tcl)
+	$(call run_stage,10_eco_fast,env ECO_CORNER=fast STAGE_INPUT=$(FLOW_BUILD)/10_eco_slow.odb STAGE_OUTPUT=$(FLOW_BUILD)/10_eco_fast.odb ECO_SPEF=$(FLOW_BUILD)/10_eco_slow_fast.spef REPORT_DIR=$(FLOW_REPORTS) $(OPENROAD_STAGE) flow/10_eco.tcl)
+	$(call extract_corner,$(FLOW_BUILD)/10_eco_fast.odb,10,slow)
+	$(call run_stage,10_eco_last,env ECO_CORNER=slow ECO_PASS=last STAGE_INPUT=$(FLOW_BUILD)/10_eco_fast.odb STAGE_OUTPUT=$@ ECO_SPEF=$(FLOW_BUILD)/10_eco_fast_slow.spef REPORT_DIR=$(FLOW_REPORTS) $(OPENROAD_STAGE) flow/10_eco.tcl)
 
 # FINAL DATABASE, DEF, NETLIST AND PARASITICS
 FINAL_DEF := $(FLOW_BUILD)/final.def
