@@ -106,3 +106,23 @@ One row per flow run that decided something. Setup figures are at the slow corne
      - not run
      - 959,375
      - second-full-pass.rst
+   * - G
+     - ce1e714
+     - GDS; not given to sign-off
+     - flow +0.095 (shift; func +0.345)
+     - 0
+     - +0.063 (flow, fast)
+     - 0 (12.96% of the routing resource used)
+     - not run
+     - not measured
+     - third-full-pass.rst
+   * - H
+     - 2ffb2a8 (ECO and later on run G's routed database)
+     - GDS with seal ring and fill; whole sign-off run, recorded in ``signoff.csv``
+     - sign-off +0.094 (shift; func +0.346)
+     - 0
+     - +0.062 (sign-off)
+     - 0
+     - 0 (every rule passes)
+     - 957,511 (55.98% with SRAMs)
+     - third-full-pass.rst
