@@ -46,7 +46,7 @@ Whole sign-off run on run H
 
 Run H was rebuilt by ``make final`` with the scripts of 2ffb2a8 (the ECO and everything after it, on run G's routed database; the later commits change no stage before the ECO), and ``signoff run signoff/konya_dfe.toml -j 8 --record`` read it whole (61 minutes, DRC 3,677 s of it). Its 16 figures replace run E's in ``runs/signoff.csv``.
 
-The verdict was SIGNOFF FAIL, but only because three pending rows had nothing left under them (electrical, clocks slew, drc); those rows are removed. Every check passed except routing, whose top_layer item stays open as a tool item (signoff 1.6d still counts the 40 bond-pad ports on TopMetal2). A run of ``--only electrical,clocks,routing`` with the rows removed follows below. In detail:
+The verdict was SIGNOFF FAIL, but only because three pending rows had nothing left under them (electrical, clocks slew, drc); those rows are removed. Every check passed except routing, whose top_layer item stays open as a tool item (signoff 1.6d still counts the 40 bond-pad ports on TopMetal2). ``signoff run --only electrical,clocks,routing`` on the same layout with the rows removed then gave electrical PASS (28 of 28), clocks PASS (30 of 30) and routing OPEN on top_layer alone. DRC was not run again: its only failed item was the stale row. In detail:
 
 - drc: every rule of every deck passes, density included, on the GDS with the VSS pad strips and the lattice fill (``ran 863 KLayout rules, density``); the 778 markers where a bond pad meets its I/O cell lie inside the kit's black boxes and are not counted.
 - electrical: no slew, capacitance or fanout miss (run F: 1.44 ns on the BIST address pins; run G: fanout 16; run H before the last pass: 308.4 fF).
