@@ -440,6 +440,37 @@ Exit, when the host writes ``RUN = 0`` or the TAP is reset: the BIST enables fal
 
 March C- on 512 words with solid backgrounds (all zeros, all ones): up (w0); up (r0, w1); up (r1, w0); down (r0, w1); down (r1, w0); up (r0). A read-then-write pair on one address takes two cycles, so each branch takes 5,120 cycles plus entry, and a whole run about 21,000 cycles (177 us).
 
+Size
+----
+
+The requirements estimate the die at about 32,000 cells. We correct the planned size to the first synthesis: about 41,000 cells at ``FFE_TAPS = 16`` (40,829 standard cells and 7,507 flip-flops at commit 3b9e920, 710,000 um2 before scan). Every accepted setting from 16 to 32 taps lies above the estimate, and 16 comes nearest, so the count is the design's own and no function is cut or added to approach the estimate.
+
+The equalizer datapath is most of the die. A synthesis of ``dfe_equalizer`` alone gave 34,241 cells at 16 taps, and the units around it (deskew, bus receiver, scheduler, configuration, MBIST, TAP, output formatter, clock and reset cells) take the remaining 6,600 or so. The flip-flops, counted by unit in the synthesized netlist:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - flip-flops
+     - held state
+   * - FBF lanes
+     - 2,533
+     - 96 coefficients, the decision delay line, products and sums
+   * - FFE branches, four
+     - 4 x 648
+     - 16 coefficients and the sample delay line per branch, lane pipeline
+   * - combiner and slicer
+     - 436
+     - branch sums, error hub, training sequence
+   * - deskew, four
+     - 4 x 341 to 343
+     - write pairing, pointers, alignment and sync check
+   * - scheduler, bus receiver, TAP, configuration, MBIST, output formatter, synchronizers
+     - 580
+     - control
+
+Placement, the clock tree, hold repair and scan add cells to this. The measured count of each full pass is kept in the run records.
+
 Floorplan
 ---------
 
