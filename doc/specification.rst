@@ -262,6 +262,35 @@ The sign of a symbol for the correlation is the sign bit of ``sample_odd + sampl
 
 An aligned branch moves its hold position on by one segment (``H := H + 832``, ``q := q + 1``) when the word at ``H + 832`` has arrived and carries ``sync``, only while a group is running and ``q`` is behind the group's next segment index. With no group running, an aligned branch keeps ``q = 0``. A word at ``H + 832`` without ``sync`` sends the branch back to searching.
 
+Port B reads
+~~~~~~~~~~~~
+
+In functional mode the read side alone reads port B of its branch's two macros, at most one word a cycle. A request reaches the macro pins on the next ``core_clk`` edge, and its word is in the read register two edges later, tagged with its kind. The read position is the next word that the group takes from the branch (``H`` while the branch is aligned), and the word read from it waits in the word register until the group takes it. There are three kinds of read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - read
+     - states
+     - word read
+     - requested when
+   * - search
+     - search
+     - the search pointer, which then steps on by one
+     - the search pointer is behind the write position
+   * - word
+     - aligned, running
+     - the read position
+     - the word register is empty, no word read is in flight, and the word at the read position has arrived
+   * - check
+     - aligned
+     - ``H + 832``
+     - the word at ``H`` waits in the word register, no check at this ``H`` has yet found ``sync``, no check read is in flight, and the write position is more than 832 words past ``H``
+
+The three kinds never compete for the port, since search reads come only in search, a word read needs the word register empty and a check read needs it full. No read is requested in a cycle in which the state changes (a restart, a field sync found, or the group taking the branch in), nor from the start of an MBIST run until the datapath restart that follows it. A read still in flight at a state change is discarded when it returns.
+
+A check read is issued in the aligned state only, and at most once for each hold position. A check that finds ``sync`` marks the position as checked until ``H`` moves on. One that does not find it sends the branch back to searching, unless the group takes the branch in on that cycle. No check read is issued in off, search or running. In running every port B read is a word read of the read position, one for each word that the group takes, and the ``sync`` check is made on those words as the group takes them.
+
 The group
 ~~~~~~~~~
 
