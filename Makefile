@@ -3,12 +3,13 @@
 SIGNOFF_CONFIG := signoff/konya_dfe.toml
 SIGNOFF_JOBS ?= 8
 
-.PHONY: all model cases bench mutants coverage early ci ci-checks signoff clean
+.PHONY: all model cases bench mutants coverage early ci ci-checks signoff clean views pin-list pin-list-fails
 
 all: place
 
 include flow/flow.mk
 include scripts/checks.mk
+include flow/views.mk
 
 # MODEL AND TEST CASES
 model:
@@ -40,13 +41,13 @@ ci-checks: place
 
 # SIGN-OFF
 # Rebuilds every stage up to the GDS, runs the project's own checks on the
-# final layout with each check's failing case, and then the whole sign-off
-# run. Every part runs even when an earlier one fails; the target fails if
+# final layout with each check's failing case, writes and reads back the
+# hand-off views, checks the pin list, and then runs the whole sign-off. Every part runs even when an earlier one fails; the target fails if
 # any did.
 SIGNOFF_OUT := build/signoff/konya_dfe
 signoff: final
 	@status=0; \
-	$(MAKE) -k final-checks final-checks-fail own-checks own-checks-fails || status=1; \
+	$(MAKE) -k final-checks final-checks-fail own-checks own-checks-fails views views-fails pin-list pin-list-fails || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) || status=1; \
 	if [ $$status -ne 0 ]; then echo "make signoff: a check failed, see above"; fi; \
 	exit $$status
