@@ -3,7 +3,7 @@
 SIGNOFF_CONFIG := signoff/konya_dfe.toml
 SIGNOFF_JOBS ?= 8
 
-.PHONY: all model cases bench mutants coverage early ci ci-checks signoff clean views pin-list pin-list-fails
+.PHONY: all model cases bench mutants coverage early ci ci-checks signoff clean
 
 all: place
 

@@ -3,7 +3,7 @@ VIEWS_LOGS := $(VIEWS_DIR)/logs
 VIEW_THREADS := 4
 OPENROAD_VIEW = openroad -no_init -no_splash -threads $(VIEW_THREADS) -exit
 
-.PHONY: views views-fails
+.PHONY: views views-fails pin-list pin-list-fails
 
 # Each view is written in a session of its own and then read back once with the
 # tool an integrator would use. The target fails on any failed read.
@@ -60,3 +60,41 @@ views-fails: views
 	@grep 'FAIL yosys_physical' $(VIEWS_FAULT_DIR)/readback.log
 	@grep 'FAIL sta_slow warnings' $(VIEWS_FAULT_DIR)/readback.log
 	@echo "the read-back caught every fault"
+
+# PIN LIST
+# The committed list must equal the one written from the final database and
+# the constraints, and must agree with the port and pad tables of the interface.
+PIN_LIST_DIR := build/pin_list
+
+pin-list: $(FINAL_ODB)
+	rm -rf $(PIN_LIST_DIR)
+	mkdir -p $(PIN_LIST_DIR)
+	for mode in func shift mbist; do \
+	  VIEW_MODE=$$mode VIEW_DB=$(FINAL_ODB) VIEW_SDC=$(PIN_LIST_DIR)/konya_dfe_$$mode.sdc \
+	    $(OPENROAD_VIEW) flow/views/sdc.tcl > $(PIN_LIST_DIR)/sdc_$$mode.log 2>&1 || exit 1; \
+	done
+	PIN_DB=$(FINAL_ODB) PIN_SDC_DIR=$(PIN_LIST_DIR) PIN_LIST=$(PIN_LIST_DIR)/pin_list.rst \
+	  $(OPENROAD_VIEW) scripts/pin_list.tcl > $(PIN_LIST_DIR)/pin_list.log 2>&1 || { tail -n 20 $(PIN_LIST_DIR)/pin_list.log; exit 1; }
+	tclsh scripts/pin_list_check.tcl -list doc/pin_list.rst -generated $(PIN_LIST_DIR)/pin_list.rst -interface doc/interface.rst
+
+# The check must catch a list with in_data[0] and tdo swapped, one without
+# tdo, and one with scan_in[0] renamed.
+pin-list-fails: pin-list
+	sed -e 's/^   \* - ``in_data\[0\]``$$/@/' -e 's/^   \* - ``tdo``$$/   * - ``in_data[0]``/' \
+	  -e 's/^@$$/   * - ``tdo``/' doc/pin_list.rst > $(PIN_LIST_DIR)/swapped.rst
+	awk '/^   \* - ``tdo``$$/ {skip = 1; next} /^   \* - / {skip = 0} !skip' doc/pin_list.rst > $(PIN_LIST_DIR)/dropped.rst
+	sed 's/^   \* - ``scan_in\[0\]``$$/   * - ``scan_in[4]``/' doc/pin_list.rst > $(PIN_LIST_DIR)/renamed.rst
+	@for fault in swapped dropped renamed; do \
+	  if tclsh scripts/pin_list_check.tcl -list $(PIN_LIST_DIR)/$$fault.rst -generated $(PIN_LIST_DIR)/pin_list.rst \
+	      -interface doc/interface.rst > $(PIN_LIST_DIR)/$$fault.log 2>&1; then \
+	    cat $(PIN_LIST_DIR)/$$fault.log; echo "pin_list_check passed the $$fault list"; exit 1; fi; \
+	done
+	@grep 'FAIL regenerated' $(PIN_LIST_DIR)/swapped.log
+	@grep 'FAIL direction' $(PIN_LIST_DIR)/swapped.log
+	@grep 'FAIL order west' $(PIN_LIST_DIR)/swapped.log
+	@grep 'FAIL order south' $(PIN_LIST_DIR)/swapped.log
+	@grep 'FAIL missing' $(PIN_LIST_DIR)/dropped.log
+	@grep 'FAIL pads' $(PIN_LIST_DIR)/dropped.log
+	@grep 'FAIL total' $(PIN_LIST_DIR)/dropped.log
+	@grep 'FAIL extra' $(PIN_LIST_DIR)/renamed.log
+	@echo "pin_list_check caught the swapped, the missing and the renamed pad"
