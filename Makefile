@@ -42,8 +42,9 @@ ci-checks: place
 # SIGN-OFF
 # Rebuilds every stage up to the GDS, runs the project's own checks on the
 # final layout with each check's failing case, writes and reads back the
-# hand-off views, checks the pin list, and then runs the whole sign-off. Every part runs even when an earlier one fails; the target fails if
-# any did.
+# hand-off views, checks the pin list, and then runs the whole sign-off.
+# Every part runs even when an earlier one fails; the target fails if any
+# did.
 SIGNOFF_OUT := build/signoff/konya_dfe
 signoff: final
 	@status=0; \
