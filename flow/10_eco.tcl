@@ -48,17 +48,33 @@ proc violations {} {
   sta::redirect_string_begin
   report_check_types -max_slew -max_capacitance -max_fanout -violators
   set text [sta::redirect_string_end]
-  set electrical 0
-  set ::electrical_pins {}
+  set pins {}
+  set check ""
   foreach line [split $text "\n"] {
+    regexp {^max (slew|capacitance|fanout)} $line -> check
     if {[regexp {^(\S+)/(\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)} $line -> inst pin] && ![string match *u_pad_* $inst]} {
-      incr electrical
-      lappend ::electrical_pins [list $inst $pin]
+      lappend pins [list $inst $pin $check]
     }
   }
-  return [list $setup $hold $electrical]
+  return [list $setup $hold $pins]
 }
-lassign [violations] setup hold electrical
+
+# The same cell family in its larger sizes, smallest first.
+proc larger_sizes {master} {
+  if {![regexp {^(sg13g2_\w+_)(\d+)$} $master -> family size]} {
+    return {}
+  }
+  set sizes {}
+  foreach candidate [[lindex [[ord::get_db] getLibs] 0] getMasters] {
+    if {[regexp {^(sg13g2_\w+_)(\d+)$} [$candidate getName] -> candidate_family candidate_size] &&
+        $candidate_family eq $family && $candidate_size > $size} {
+      lappend sizes [list [$candidate getName] $candidate_size]
+    }
+  }
+  return [lmap entry [lsort -integer -index 1 $sizes] {lindex $entry 0}]
+}
+lassign [violations] setup hold electrical_pins
+set electrical [llength $electrical_pins]
 check_antennas -report_file $reports/eco_antenna_before.rpt
 set antennas [ant::antenna_violation_count]
 puts [format "routed, $pass_name pass: setup %.3f ns, hold %.3f ns, %d slew, capacitance or fanout violations, %d antenna violations" \
@@ -154,28 +170,24 @@ if {$last_pass ? $electrical > 0 : ($setup < 0 || $hold < 0 || $electrical > 0 |
     # wires (run H: a buf_1 at 0.31 pF against 0.30 pF) gets the next size
     # of its driver, which adds no net.
     set upsized {}
-    foreach entry $::electrical_pins {
-      lassign $entry inst_name pin
+    foreach entry $electrical_pins {
+      lassign $entry inst_name pin check
+      if {$check eq "fanout"} {
+        puts "$inst_name/$pin: over the fanout limit, which a larger driver does not mend"
+        continue
+      }
       set net [[[$block findInst $inst_name] findITerm $pin] getNet]
       set driver [[$net getFirstOutput] getInst]
       set master [[$driver getMaster] getName]
-      if {[dict exists $upsized [$driver getName]] || [regexp {^sg13g2_(s?df|dl|s?lgcp)} $master] ||
-          ![regexp {^(sg13g2_\w+_)(\d+)$} $master -> family size]} continue
-      set bigger ""
-      foreach candidate [[lindex [[ord::get_db] getLibs] 0] getMasters] {
-        if {[regexp {^(sg13g2_\w+_)(\d+)$} [$candidate getName] -> candidate_family candidate_size] &&
-            $candidate_family eq $family && $candidate_size > $size && ($bigger eq "" || $candidate_size < $bigger_size)} {
-          set bigger $candidate
-          set bigger_size $candidate_size
-        }
-      }
+      if {[dict exists $upsized [$driver getName]] || [regexp {^sg13g2_(s?df|dl|s?lgcp)} $master]} continue
+      set bigger [lindex [larger_sizes $master] 0]
       if {$bigger eq ""} {
         puts "no larger size of $master for [$driver getName]"
         continue
       }
-      $driver swapMaster $bigger
+      $driver swapMaster [[ord::get_db] findMaster $bigger]
       dict set upsized [$driver getName] 1
-      puts "[$driver getName]: $master to [$bigger getName] for $inst_name/$pin"
+      puts "[$driver getName]: $master to $bigger for $inst_name/$pin"
     }
   } else {
     if {$corner eq "slow"} {
@@ -263,15 +275,12 @@ if {$last_pass ? $electrical > 0 : ($setup < 0 || $hold < 0 || $electrical > 0 |
       set net [[$inst findITerm $mterm] getNet]
       set master [[$inst getMaster] getName]
       set bigger ""
-      if {[regexp {^(sg13g2_(?:buf|inv)_)(\d+)$} $master -> family size] && [dict exists $areas $master/$mterm]} {
+      if {[regexp {^sg13g2_(buf|inv)_\d+$} $master] && [dict exists $areas $master/$mterm]} {
         set needed [expr {[dict get $areas $master/$mterm] * $factor * 1.2}]
-        foreach candidate [lsort -dictionary [dict keys $areas ${family}*/$mterm]] {
-          set candidate [lindex [split $candidate /] 0]
-          regexp {(\d+)$} $candidate -> candidate_size
-          if {$candidate_size > $size && [dict get $areas $candidate/$mterm] >= $needed &&
-              ($bigger eq "" || $candidate_size < $bigger_size)} {
+        foreach candidate [larger_sizes $master] {
+          if {[dict exists $areas $candidate/$mterm] && [dict get $areas $candidate/$mterm] >= $needed} {
             set bigger $candidate
-            set bigger_size $candidate_size
+            break
           }
         }
       }
