@@ -1,16 +1,19 @@
 CHECKS_BUILD := build/checks
 SYNTH_NETLIST ?= build/flow/1_synth.v
 FINAL_DB ?= build/flow/final.odb
+FINAL_NETLIST ?= build/flow/final.v
 STITCHED_DB ?= build/flow/5_1_scan_chains.odb
 SCAN_CHAIN_FILE ?= build/flow/reports/scan_chains.txt
 
 # The scan shift runs on the final database, or on the stitched placed one
-# while there is none. The drop needs the routed database, and
-# IR_CHECK_DB=build/flow/5_place.odb runs it on the placed grid meanwhile.
+# while there is none. The drop needs the routed database and the virus
+# activity of its own netlist.
 SCAN_CHECK_DB ?= $(if $(wildcard $(FINAL_DB)),$(FINAL_DB),$(STITCHED_DB))
 IR_CHECK_DB ?= $(FINAL_DB)
-POWER_NETLIST ?= $(SYNTH_NETLIST)
+POWER_NETLIST ?= $(FINAL_NETLIST)
+POWER_SPEF ?= build/flow/final_typ.spef
 VIRUS_SAIF := $(CHECKS_BUILD)/power/virus.saif
+POWER_TABLE := $(CHECKS_BUILD)/power/core_power.txt
 
 .PHONY: own-checks own-checks-fails xcheck xcheck-fails scan-flush scan-flush-fails \
   power-runs power-runs-fails ir-margin ir-margin-fails
@@ -51,26 +54,31 @@ scan-flush-fails:
 	@echo "scan_flush caught the swapped flops"
 
 # POWER OF EVERY BENCH RUN
-power-runs: $(POWER_NETLIST)
-	tclsh scripts/power_runs.tcl -netlist $(POWER_NETLIST) -out $(CHECKS_BUILD)/power
+# Each run is simulated on the final netlist and its power taken at typical
+# with the extracted wires. POWER_SPEF= leaves the wires out, as for the
+# synthesized netlist.
+power-runs: $(POWER_NETLIST) $(POWER_SPEF)
+	tclsh scripts/power_runs.tcl -netlist $(POWER_NETLIST) -spef "$(POWER_SPEF)" -out $(CHECKS_BUILD)/power
 
 # The comparison must fail when the virus and MBIST results change places.
 # The simulations of power-runs are reused while their inputs are unchanged.
-power-runs-fails: $(POWER_NETLIST)
+power-runs-fails: $(POWER_NETLIST) $(POWER_SPEF)
 	@mkdir -p $(CHECKS_BUILD)/power
-	@if tclsh scripts/power_runs.tcl -netlist $(POWER_NETLIST) -out $(CHECKS_BUILD)/power -swap virus,mbist \
+	@if tclsh scripts/power_runs.tcl -netlist $(POWER_NETLIST) -spef "$(POWER_SPEF)" -out $(CHECKS_BUILD)/power -swap virus,mbist \
 	    > $(CHECKS_BUILD)/power/swapped.log 2>&1; then \
 	  cat $(CHECKS_BUILD)/power/swapped.log; echo "power_runs passed with the MBIST result above the virus"; exit 1; fi
 	@grep 'FAIL mbist' $(CHECKS_BUILD)/power/swapped.log
 	@echo "power_runs caught the run above the virus"
 
 # STATIC DROP AT 1.25 TIMES THE VIRUS POWER
-# The virus activity comes from power-runs, which writes it even when a run fails.
-$(VIRUS_SAIF):
+# The virus activity comes from power-runs, which writes it even when a run
+# fails. The drop script checks that it annotates the database's netlist and
+# that its core power is the one in the power table.
+$(VIRUS_SAIF): $(POWER_NETLIST) $(POWER_SPEF)
 	-$(MAKE) power-runs
 
 ir-margin: $(VIRUS_SAIF)
-	IR_DB=$(IR_CHECK_DB) IR_SAIF=$(VIRUS_SAIF) IR_OUT=$(CHECKS_BUILD)/ir \
+	IR_DB=$(IR_CHECK_DB) IR_SAIF=$(VIRUS_SAIF) IR_SPEF="$(POWER_SPEF)" IR_POWER=$(POWER_TABLE) IR_OUT=$(CHECKS_BUILD)/ir \
 	  openroad -no_init -no_splash -exit scripts/ir_margin.tcl
 
 # The check must catch a supply pin that no pad provides.
@@ -78,7 +86,7 @@ ir-margin-fails: $(VIRUS_SAIF)
 	@mkdir -p $(CHECKS_BUILD)/ir_fault
 	FAULT_INPUT=$(IR_CHECK_DB) FAULT_OUTPUT=$(CHECKS_BUILD)/ir_fault/stray_source.odb \
 	  openroad -no_init -no_splash -exit tests/power/ir_stray_source.tcl
-	@if IR_DB=$(CHECKS_BUILD)/ir_fault/stray_source.odb IR_SAIF=$(VIRUS_SAIF) IR_OUT=$(CHECKS_BUILD)/ir_fault \
+	@if IR_DB=$(CHECKS_BUILD)/ir_fault/stray_source.odb IR_SAIF=$(VIRUS_SAIF) IR_SPEF="$(POWER_SPEF)" IR_OUT=$(CHECKS_BUILD)/ir_fault \
 	    openroad -no_init -no_splash -exit scripts/ir_margin.tcl > $(CHECKS_BUILD)/ir_fault/check.log 2>&1; then \
 	  cat $(CHECKS_BUILD)/ir_fault/check.log; echo "ir_margin passed a grid fed from the core centre"; exit 1; fi
 	@grep 'FAIL VDD sources' $(CHECKS_BUILD)/ir_fault/check.log

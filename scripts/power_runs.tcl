@@ -1,7 +1,7 @@
 package require json
 
-set options [dict create -netlist build/flow/1_synth.v -out build/checks/power -field_ns 1000000 \
-  -swap "" -jobs 4 -timeout 1200]
+set options [dict create -netlist build/flow/final.v -spef build/flow/final_typ.spef -out build/checks/power \
+  -field_ns 1000000 -swap "" -jobs 4 -timeout 1200]
 foreach {key value} $argv {
   if {![dict exists $options $key]} {
     puts stderr "power_runs: unknown option $key"
@@ -11,6 +11,7 @@ foreach {key value} $argv {
 }
 set out_dir [dict get $options -out]
 set netlist [dict get $options -netlist]
+set spef [dict get $options -spef]
 set jobs [dict get $options -jobs]
 set timeout [dict get $options -timeout]
 file mkdir $out_dir
@@ -62,6 +63,9 @@ set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set sources [list $netlist tb/konya_dfe_tb.sv tests/power/power_tb.sv tests/power/cell_models.v \
   tests/power/pad_models.v scripts/power_runs.tcl scripts/power_runs_sta.tcl flow/sdc/func.sdc \
   flow/sdc/common.tcl flow/settings.tcl $kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v]
+if {$spef ne ""} {
+  lappend sources $spef
+}
 set missing {}
 foreach path $sources {
   if {![file exists $path]} {
@@ -128,9 +132,11 @@ if {!$reuse} {
   # Cell pins and the nets on them, with each bit of a bus pin on its own.
   # Constant bits have no net.
   set cells {}
+  set masters {}
   foreach statement [split [read_file $netlist] ";"] {
     if {![regexp {^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*)\)\s*$} $statement -> master instance body] ||
         $master eq "module"} continue
+    dict incr masters $master
     set pins {}
     foreach {- pin connection} [regexp -all -inline {\.(\w+)\(([^()]*)\)} $body] {
       set connection [string trim $connection]
@@ -158,6 +164,39 @@ if {!$reuse} {
       lappend cells [list [string map {\\ {}} $instance] $pins]
     }
   }
+
+  # CELL MODELS
+  # Every master needs a model. Cells without outputs (antenna diodes, fill,
+  # decap, tap) keep the kit's empty models and carry no activity.
+  set modelled {}
+  set passive {}
+  foreach path [list $kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v tests/power/cell_models.v tests/power/pad_models.v \
+      $kit/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v] {
+    foreach body [split [string map [list "\nendmodule" \x01] "\n[read_file $path]"] \x01] {
+      if {[regexp {\nmodule\s+(\w+)} $body -> name]} {
+        dict set modelled $name 1
+        if {![regexp {\moutput\M} $body]} {
+          dict set passive $name 1
+        }
+      }
+    }
+  }
+  set missing {}
+  set total 0
+  set without_outputs 0
+  dict for {master number} $masters {
+    incr total $number
+    if {![dict exists $modelled $master]} {
+      lappend missing $master
+    } elseif {[dict exists $passive $master]} {
+      incr without_outputs $number
+    }
+  }
+  if {$missing ne ""} {
+    report FAIL models "no simulation model for [join $missing {, }]"
+    finish
+  }
+  puts "power_runs: $total cells of [dict size $masters] masters in $netlist, $without_outputs of them without outputs"
 
   # COMPILE
   # With tracing on, the compiler stops with an internal error on the bench's
@@ -321,7 +360,7 @@ if {!$reuse} {
     lappend lines ")" ")" ")" ")"
     write_file $out_dir/$run.saif "[join $lines \n]\n"
     file delete $out_dir/$start_label.saif $out_dir/$main_label.saif
-    lappend sta_commands "env POWER_NETLIST=$netlist POWER_SAIF=$out_dir/$run.saif timeout $timeout sta -no_init -no_splash -exit scripts/power_runs_sta.tcl > $out_dir/$run.power 2>&1"
+    lappend sta_commands "env POWER_NETLIST=$netlist POWER_SPEF=$spef POWER_SAIF=$out_dir/$run.saif timeout $timeout sta -no_init -no_splash -exit scripts/power_runs_sta.tcl > $out_dir/$run.power 2>&1"
   }
 
   # POWER AT THE TYPICAL CORNER
@@ -363,17 +402,34 @@ foreach run $runs {
     }
   }
   if {[dict size $groups] != 6 || ![regexp {Annotated (\d+) pin activities} $text -> annotated] ||
-      ![regexp -line {^unannotated\s+(\d+)} $text -> unannotated]} {
+      ![regexp -line {^unannotated\s+(\d+)} $text -> unannotated] ||
+      ![regexp {Unannotated pins that drive nothing (\d+)} $text -> floating] ||
+      ![regexp -line {^Parasitics (\S+)$} $text -> parasitics]} {
     report FAIL $run "no power report: [log_tail $out_dir/$run.power]"
     continue
   }
-  # Only pins that nothing reads (unused SRAM outputs) may lack an activity.
-  if {$unannotated > 0.01 * ($annotated + $unannotated)} {
-    report FAIL $run "$unannotated of [expr {$annotated + $unannotated}] pins have no activity from the simulation"
+  if {$parasitics ne [expr {$spef eq "" ? "none" : $spef}]} {
+    report FAIL $run "the power report read parasitics $parasitics, not $spef"
+    continue
+  }
+  set unwired [regexp -all -inline -line {^Driver without parasitics (\S+)$} $text]
+  if {$unwired ne ""} {
+    report FAIL $run "[expr {[llength $unwired] / 2}] drivers inside the core have no parasitics in $spef: [lindex $unwired 1]"
+    continue
+  }
+
+  # Only pins that drive nothing (unused SRAM outputs, dummy clock loads) may
+  # lack an activity.
+  set pins [expr {$annotated + $unannotated}]
+  set fraction [expr {100.0 * $annotated / $pins}]
+  if {$floating != $unannotated} {
+    set loaded [regexp -all -inline -line {^Unannotated pin with loads (\S+)$} $text]
+    report FAIL $run [format "%d of %d pins annotated (%.2f%%), %d without activity have loads: %s" $annotated $pins \
+      $fraction [expr {$unannotated - $floating}] [join [lrange [lmap {- name} $loaded {set name}] 0 4] {, }]]
     continue
   }
   set core [expr {1000.0 * ([dict get $groups Total] - [dict get $groups Pad])}]
-  dict set powers $run [list $core [expr {1000.0 * [dict get $groups Macro]}] $annotated]
+  dict set powers $run [list $core [expr {1000.0 * [dict get $groups Macro]}] $annotated $pins $fraction]
 }
 
 if {[dict get $options -swap] ne ""} {
@@ -393,11 +449,11 @@ if {[dict exists $powers virus]} {
   set virus [lindex [dict get $powers virus] 0]
   foreach run $runs {
     if {![dict exists $powers $run]} continue
-    lassign [dict get $powers $run] core sram annotated
+    lassign [dict get $powers $run] core sram annotated pins fraction
     lassign [dict get $windows $run] from to note
-    set detail [format "%.2f mW core (SRAM %.2f mW), %.0f to %.0f ns, %s, %d pins annotated" \
-      $core $sram $from $to $note $annotated]
-    lappend report_lines [format "%s %.3f %.3f %.0f %.0f" $run $core $sram $from $to]
+    set detail [format "%.2f mW core (SRAM %.2f mW), %.0f to %.0f ns, %s, %d of %d pins annotated (%.2f%%)" \
+      $core $sram $from $to $note $annotated $pins $fraction]
+    lappend report_lines [format "%s %.3f %.3f %.0f %.0f %.2f" $run $core $sram $from $to $fraction]
     if {$run eq "virus"} {
       report ok $run $detail
     } elseif {$core > $virus} {
@@ -407,7 +463,11 @@ if {[dict exists $powers virus]} {
     }
   }
 }
-write_file $out_dir/core_power.txt "# run core_mW sram_mW from_ns to_ns\n[join $report_lines \n]\n"
+# The table feeds the drop check, so a run with exchanged results keeps it.
+set parasitics [expr {$spef eq "" ? "none" : $spef}]
+if {[dict get $options -swap] eq ""} {
+  write_file $out_dir/core_power.txt "# netlist $netlist parasitics $parasitics\n# run core_mW sram_mW from_ns to_ns annotated_percent\n[join $report_lines \n]\n"
+}
 write_file $stamp_file $stamp_text
 puts "power_runs: [expr {[clock seconds] - $started}] s in all"
 finish
