@@ -23,7 +23,9 @@ proc finish {} {
   exit [expr {$failed > 0}]
 }
 
-foreach path [list $::env(IR_DB) $::env(IR_SAIF)] {
+set spef [expr {[info exists ::env(IR_SPEF)] ? $::env(IR_SPEF) : ""}]
+set power_table [expr {[info exists ::env(IR_POWER)] ? $::env(IR_POWER) : ""}]
+foreach path [concat [list $::env(IR_DB) $::env(IR_SAIF)] $spef $power_table] {
   if {![file exists $path]} {
     report FAIL inputs "missing $path"
     finish
@@ -35,8 +37,14 @@ foreach lib [dict get $corner_libs typ] {
 read_db $::env(IR_DB)
 set block [ord::get_db_block]
 read_sdc flow/sdc/func.sdc
-source $platform_dir/setRC.tcl
-estimate_parasitics -placement
+if {$spef eq ""} {
+  source $platform_dir/setRC.tcl
+  estimate_parasitics -placement
+  set wires "wire loads estimated from placement"
+} else {
+  read_spef $spef
+  set wires "wires from $spef"
+}
 
 set routed 0
 foreach net [$block getNets] {
@@ -45,7 +53,7 @@ foreach net [$block getNets] {
     break
   }
 }
-puts "ir_margin: [$block getName] from $::env(IR_DB), [expr {$routed ? "routed" : "placed, not routed"}], wire loads estimated from placement"
+puts "ir_margin: [$block getName] from $::env(IR_DB), [expr {$routed ? "routed" : "placed, not routed"}], $wires"
 
 # SOURCES
 # The drop analysis takes its sources from the supply pins of each rail,
@@ -109,7 +117,37 @@ foreach {net_name master_name} {VDD sg13g2_IOPadVdd VSS sg13g2_IOPadVss} {
 }
 
 # VIRUS POWER PER INSTANCE
+# The activity must come from a simulation of this database's netlist: a
+# file from another netlist leaves the cells it lacks (the clock tree, hold
+# buffers) without activity. Only outputs that drive nothing and the pad
+# pins off the chip may lack one.
 read_saif -scope power_tb/bench/dut $::env(IR_SAIF)
+sta::with_output_to_variable annotation {
+  report_activity_annotation -report_unannotated
+}
+set unannotated 0
+set loaded {}
+foreach line [split $annotation "\n"] {
+  if {[regexp {^ (\S+)$} $line -> name]} {
+    incr unannotated
+    set net [get_nets -quiet -of_objects [get_pins $name]]
+    if {![string match */pad $name] && $net ni {"" NULL} &&
+        [get_pins -quiet -of_objects $net -filter "direction==input"] ne ""} {
+      lappend loaded $name
+    }
+  }
+}
+if {![regexp -line {^saif\s+(\d+)} $annotation -> annotated]} {
+  set annotated 0
+}
+set pins [expr {$annotated + $unannotated}]
+set detail [format "%d of %d pins annotated from %s (%.2f%%), %d without activity drive loads" $annotated $pins \
+  $::env(IR_SAIF) [expr {$pins > 0 ? 100.0 * $annotated / $pins : 0.0}] [llength $loaded]]
+if {$annotated == 0 || $loaded ne ""} {
+  report FAIL activity "$detail[expr {$loaded eq "" ? "" : ", for example [lindex $loaded 0]"}]"
+} else {
+  report ok activity $detail
+}
 set scene [sta::cmd_scene]
 set core_power 0.0
 set pad_power 0.0
@@ -129,6 +167,23 @@ foreach inst [get_cells *] {
 }
 puts [format "ir_margin: virus core power %.2f mW over %d instances (pads %.2f mW, set to zero), analysed at %.2f mW" \
   [expr {1000 * $core_power}] $instances [expr {1000 * $pad_power}] [expr {1000 * $scale * $core_power}]]
+
+# The core power must be the one that the power runs reported for the virus.
+if {$power_table ne ""} {
+  set handle [open $power_table]
+  set table [read $handle]
+  close $handle
+  if {![regexp -line {^virus ([0-9.]+) } $table -> reported]} {
+    report FAIL "virus power" "$power_table has no virus row"
+  } else {
+    set detail [format "%.2f mW here, %.2f mW in %s" [expr {1000 * $core_power}] $reported $power_table]
+    if {abs(1000 * $core_power - $reported) > 0.01 * $reported} {
+      report FAIL "virus power" "$detail, more than 1% apart"
+    } else {
+      report ok "virus power" $detail
+    }
+  }
+}
 
 # DROP PER RAIL
 foreach net_name {VDD VSS} {
