@@ -14,13 +14,14 @@ POWER_NETLIST ?= $(FINAL_NETLIST)
 POWER_SPEF ?= build/flow/final_typ.spef
 VIRUS_SAIF := $(CHECKS_BUILD)/power/virus.saif
 POWER_TABLE := $(CHECKS_BUILD)/power/core_power.txt
+MBIST_CORNERS ?= slow fast
 
 .PHONY: own-checks own-checks-fails xcheck xcheck-fails scan-flush scan-flush-fails \
-  power-runs power-runs-fails ir-margin ir-margin-fails
+  power-runs power-runs-fails ir-margin ir-margin-fails mbist-netlist mbist-netlist-fails
 
-own-checks: xcheck scan-flush power-runs ir-margin
+own-checks: xcheck scan-flush power-runs ir-margin mbist-netlist
 
-own-checks-fails: xcheck-fails scan-flush-fails power-runs-fails ir-margin-fails
+own-checks-fails: xcheck-fails scan-flush-fails power-runs-fails ir-margin-fails mbist-netlist-fails
 
 # FOUR-STATE CHECK
 xcheck: $(SYNTH_NETLIST)
@@ -91,3 +92,20 @@ ir-margin-fails: $(VIRUS_SAIF)
 	  cat $(CHECKS_BUILD)/ir_fault/check.log; echo "ir_margin passed a grid fed from the core centre"; exit 1; fi
 	@grep 'FAIL VDD sources' $(CHECKS_BUILD)/ir_fault/check.log
 	@echo "ir_margin caught the stray supply pin"
+
+# MARCH TEST ON THE FINAL NETLIST WITH ROUTED DELAYS
+mbist-netlist: $(FINAL_NETLIST)
+	tclsh scripts/mbist_netlist.tcl -db $(FINAL_DB) -netlist $(FINAL_NETLIST) -corners "$(MBIST_CORNERS)" \
+	  -out $(CHECKS_BUILD)/mbist
+
+# The check must name the one SRAM whose read data has a stuck bit, and no
+# other. It reuses the slow-corner SDF of mbist-netlist.
+mbist-netlist-fails: $(FINAL_NETLIST)
+	@mkdir -p $(CHECKS_BUILD)/mbist_fault
+	@if tclsh scripts/mbist_netlist.tcl -db $(FINAL_DB) -netlist $(FINAL_NETLIST) -corners slow \
+	    -fault tests/mbist/stuck_read_bit.v -out $(CHECKS_BUILD)/mbist_fault -sdf_out $(CHECKS_BUILD)/mbist \
+	    > $(CHECKS_BUILD)/mbist_fault/check.log 2>&1; then \
+	  cat $(CHECKS_BUILD)/mbist_fault/check.log; echo "mbist_netlist passed with a stuck read data bit"; exit 1; fi
+	@grep 'ok slow annotation' $(CHECKS_BUILD)/mbist_fault/check.log
+	@grep 'FAIL slow march: .* failed: u_deskew_2.u_sram_1, exit status' $(CHECKS_BUILD)/mbist_fault/check.log
+	@echo "mbist_netlist named the SRAM with the stuck bit and no other"
