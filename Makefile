@@ -10,6 +10,7 @@ all: place
 include flow/flow.mk
 include scripts/checks.mk
 include flow/views.mk
+include scripts/formal.mk
 
 # MODEL AND TEST CASES
 model:
@@ -34,22 +35,27 @@ early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB) -j $(SIGNOFF_JOBS) --out build/signoff/early
 
 # CONTINUOUS INTEGRATION
-ci: bench mutants coverage early ci-checks
+ci: bench mutants coverage formal formal-fails early ci-checks
 
 ci-checks: place
 	$(MAKE) floorplan-check floorplan-check-fails
 
 # SIGN-OFF
-# Rebuilds every stage up to the GDS, runs the project's own checks on the
-# final layout with each check's failing case, writes and reads back the
-# hand-off views, checks the pin list, and then runs the whole sign-off.
-# Every part runs even when an earlier one fails; the target fails if any
-# did.
+# Rebuilds every stage up to the GDS, then runs the whole sign-off in the
+# background while the project's own checks, each with its failing case, the
+# hand-off views, the pin list and the reports run in the foreground. Every
+# part runs even when an earlier one fails; the target fails if any did.
 SIGNOFF_OUT := build/signoff/konya_dfe
+SIGNOFF_LOG := build/signoff/konya_dfe.log
+SIGNOFF_OWN := final-checks final-checks-fail own-checks own-checks-fails formal formal-fails \
+  views views-fails pin-list pin-list-fails
 signoff: final
+	@mkdir -p build/signoff
 	@status=0; \
-	$(MAKE) -k final-checks final-checks-fail own-checks own-checks-fails views views-fails pin-list pin-list-fails || status=1; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) > $(SIGNOFF_LOG) 2>&1 & run=$$!; \
+	$(MAKE) -k $(SIGNOFF_OWN) || status=1; \
+	wait $$run || status=1; \
+	cat $(SIGNOFF_LOG); \
 	if [ $$status -ne 0 ]; then echo "make signoff: a check failed, see above"; fi; \
 	exit $$status
 
