@@ -9,6 +9,7 @@ all: place
 
 include flow/flow.mk
 include scripts/checks.mk
+include scripts/reports.mk
 
 # MODEL AND TEST CASES
 model:
