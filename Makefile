@@ -41,14 +41,15 @@ ci-checks: place
 
 # SIGN-OFF
 # Rebuilds every stage up to the GDS, runs the project's own checks on the
-# final layout with each check's failing case, and then the whole sign-off
-# run. Every part runs even when an earlier one fails; the target fails if
-# any did.
+# final layout with each check's failing case, the whole sign-off run, and
+# then the timing and virus IR reports, which read its report.json. Every
+# part runs even when an earlier one fails; the target fails if any did.
 SIGNOFF_OUT := build/signoff/konya_dfe
 signoff: final
 	@status=0; \
 	$(MAKE) -k final-checks final-checks-fail own-checks own-checks-fails || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) -k timing-summary ir-report SIGNOFF_REPORT=$(SIGNOFF_OUT)/report.json || status=1; \
 	if [ $$status -ne 0 ]; then echo "make signoff: a check failed, see above"; fi; \
 	exit $$status
 
