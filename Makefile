@@ -11,6 +11,7 @@ include flow/flow.mk
 include scripts/checks.mk
 include flow/views.mk
 include scripts/formal.mk
+include scripts/reports.mk
 
 # MODEL AND TEST CASES
 model:
@@ -43,7 +44,8 @@ ci-checks: place
 # SIGN-OFF
 # Rebuilds every stage up to the GDS, then runs the whole sign-off in the
 # background while the project's own checks, each with its failing case, the
-# hand-off views, the pin list and the reports run in the foreground. Every
+# hand-off views and the pin list run in the foreground. The timing and virus
+# IR reports come last, since they read the sign-off's report.json. Every
 # part runs even when an earlier one fails; the target fails if any did.
 SIGNOFF_OUT := build/signoff/konya_dfe
 SIGNOFF_LOG := build/signoff/konya_dfe.log
@@ -56,6 +58,7 @@ signoff: final
 	$(MAKE) -k $(SIGNOFF_OWN) || status=1; \
 	wait $$run || status=1; \
 	cat $(SIGNOFF_LOG); \
+	$(MAKE) -k timing-summary ir-report SIGNOFF_REPORT=$(SIGNOFF_OUT)/report.json || status=1; \
 	if [ $$status -ne 0 ]; then echo "make signoff: a check failed, see above"; fi; \
 	exit $$status
 
