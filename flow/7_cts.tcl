@@ -33,6 +33,15 @@ proc centroid {iterms} {
   return [list [expr {$x / $count}] [expr {$y / $count}]]
 }
 
+# CLOCK MUXES
+# The two clock muxes drive the roots of whole trees. A mux2_1 took 0.65 ns
+# at slow with a 0.78 ns output slew on the bus clock (run H), so both take
+# the stronger cell of the same function. The swap comes ahead of the
+# constraints, which disable one input of each mux by its timing arcs.
+foreach mux {u_core.u_in_clock_mux.u_cell u_core.u_div4_clock_mux.u_cell} {
+  [$block findInst $mux] swapMaster [$db findMaster sg13g2_mux2_2]
+}
+
 # MODES AND CORNERS
 foreach mode $modes {
   read_sdc -mode $mode flow/sdc/$mode.sdc
@@ -225,6 +234,7 @@ foreach key [lsort [dict keys $groups]] {
 set bus_net [[[$block findInst u_core.u_in_clock_mux.u_cell] findITerm X] getNet]
 set bus_direct {}
 set bus_roots {}
+set write_gates {}
 set write_drive_nets {}
 foreach iterm [$bus_net getITerms] {
   if {[$iterm isOutputSignal]} continue
@@ -254,6 +264,7 @@ foreach iterm [$bus_net getITerms] {
     $iterm connect $drive_net
     add_roots [$inst findITerm CLK] $sinks
     dict set bus_roots [$inst findITerm CLK] 1
+    lappend write_gates $inst
     foreach sink $sinks {
       dict set bus_roots $sink 1
     }
@@ -299,6 +310,42 @@ if {$fall_banks != 1} {
 }
 add_roots [$leaf findITerm A] $bus_sinks
 dict set bus_roots [$leaf findITerm A] 1
+
+# DIVIDED CLOCK
+# In shift the falling-edge output bank is clocked by the pad's falling edge,
+# 1.15 ns slower than its rising edge at slow, and with the divided clock's
+# delay cells ahead of its mux it reached 4.01 ns (run H). As on the bus
+# clock, the bank's inverter and the forwarded clock pad stay on the mux
+# output, and the rising-edge sinks get a leaf buffer of their own, which
+# takes the delay cells that bring them up to the core tree. In func those
+# cells delay the rising-edge sinks alone, which hand on to the falling bank
+# half a period later.
+set div4_net [[[$block findInst u_core.u_div4_clock_mux.u_cell] findITerm X] getNet]
+set div4_sinks {}
+set fall_banks 0
+foreach iterm [$div4_net getITerms] {
+  if {[$iterm isOutputSignal]} continue
+  if {[clock_pin $iterm]} {
+    lappend div4_sinks $iterm
+  } elseif {[[$iterm getInst] findITerm Y] ne "NULL"} {
+    incr fall_banks
+  }
+}
+if {$fall_banks != 1 || [llength $div4_sinks] == 0} {
+  error "expected one inverter and some clock pins on [$div4_net getName], found $fall_banks and [llength $div4_sinks]"
+}
+set leaf [odb::dbInst_create $block $leaf_master clock_leaf_div4]
+lassign [centroid $div4_sinks] x y
+place_at $leaf $x $y
+[$leaf findITerm A] connect $div4_net
+set leaf_net [odb::dbNet_create $block clock_leaf_div4_net]
+$leaf_net setSigType CLOCK
+[$leaf findITerm X] connect $leaf_net
+foreach sink $div4_sinks {
+  $sink disconnect
+  $sink connect $leaf_net
+}
+add_roots [$leaf findITerm A] $div4_sinks
 
 global_connect
 detailed_placement
@@ -352,6 +399,71 @@ foreach drive_net [dict keys $write_drive_nets] {
   place_at $drive $x $y
 }
 detailed_placement
+
+# WRITE GATE TREES
+# The tree builder roots the registers below each bus write gate at a buffer
+# beside the gate that drives only the top buffer of their tree, a stage that
+# put deskew 1's write registers 0.23 ns later at slow. That buffer is taken
+# out, and the top buffer hangs on the gate.
+set collapsed 0
+foreach gate $write_gates {
+  set gate_net [[$gate findITerm GCLK] getNet]
+  set inputs [lmap iterm [$gate_net getITerms] {
+    if {[$iterm isOutputSignal] || ![string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} continue
+    set iterm
+  }]
+  foreach input $inputs {
+    set buffer [$input getInst]
+    set output [$buffer findITerm X]
+    set output_net [$output getNet]
+    set loads [lmap iterm [$output_net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set iterm
+    }]
+    if {[llength $loads] != 1 || ![string match sg13g2_buf_* [[[[lindex $loads 0] getInst] getMaster] getName]]} continue
+    set load [lindex $loads 0]
+    $load disconnect
+    $output disconnect
+    $input disconnect
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output_net
+    $load connect $gate_net
+    incr collapsed
+  }
+}
+puts "$collapsed single-load buffers taken out below the bus write gates"
+
+# Each write gate drives the roots of its register and SRAM trees, which the
+# builder puts at their own sinks, and its output edge took 0.39 ns at slow
+# with a 0.40 ns slew on that wire. A strong buffer beside the gate drives
+# them instead.
+foreach gate $write_gates {
+  set pins [lmap iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    get_pins [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]
+  }]
+  lassign [$gate getLocation] x y
+  insert_buffer -buffer_cell $cts_tap_buffer -load_pins $pins -location [list [um $x] [um $y]] \
+    -buffer_name [$gate getName]_out -net_name [$gate getName]_out_net
+}
+
+# The bus trunk from the mux to the write gates' drive buffers crosses the
+# core, so its buffers take the tap buffer's size.
+proc trunk_buffers {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {![string match clkbuf_* [$inst getName]]} continue
+    lappend found $inst {*}[trunk_buffers [[$inst findITerm X] getNet]]
+  }
+  return $found
+}
+set trunk [trunk_buffers $bus_net]
+foreach buffer $trunk {
+  $buffer swapMaster [$db findMaster $cts_tap_buffer]
+}
+puts "[llength $trunk] bus trunk buffers resized to $cts_tap_buffer"
 
 # FANOUT
 # The tree builder lets the top buffer of a small subtree drive up to 32
@@ -453,20 +565,20 @@ for {set pass 0} {$pass < 3} {incr pass} {
 }
 detailed_placement
 
-# TEST CLOCK INPUT OF THE BUS CLOCK MUX
-# In test_mode the bus tree hangs below its mux, a whole tree deeper than the
-# core sinks. The mux's test input is fed straight from the pad net, ahead of
-# the core tree, by a buffer of its own beside the mux, and balancing then
-# brings the bus tree up to the core tree. In func that input is disabled, so
-# the bus tree does not change. The divided tree is small and stays on the
-# core tree.
+# TEST CLOCK INPUTS OF THE CLOCK MUXES
+# In test_mode the bus and divided trees hang below their muxes, a whole tree
+# deeper than the core sinks. Each mux's test input is fed straight from the
+# pad net, ahead of the core tree, by a buffer of its own, and balancing then
+# brings both trees up to the core tree. Both buffers sit beside the bus mux
+# at the core centre, so that the pad net gains no second long branch. In
+# func that input is disabled, so neither tree changes.
 set root_net [[[$block findInst u_pad_core_clk] findITerm p2c] getNet]
-foreach mux {u_core.u_in_clock_mux.u_cell} {
+set bus_mux_location [[$block findInst u_core.u_in_clock_mux.u_cell] getLocation]
+foreach mux {u_core.u_in_clock_mux.u_cell u_core.u_div4_clock_mux.u_cell} {
   set inst [$block findInst $mux]
   set pin [$inst findITerm A1]
   set feed [odb::dbInst_create $block [$db findMaster $cts_tap_buffer] ${mux}_test_feed]
-  lassign [$inst getLocation] x y
-  place_at $feed $x $y
+  place_at $feed {*}$bus_mux_location
   set feed_net [odb::dbNet_create $block ${mux}_test_feed_net]
   $feed_net setSigType CLOCK
   $pin disconnect
@@ -476,44 +588,16 @@ foreach mux {u_core.u_in_clock_mux.u_cell} {
 }
 detailed_placement
 
-# TEST CLOCK INPUT OF THE DIVIDED CLOCK MUX
-# In shift the divided-clock sinks hang on core_clk through their mux, whose
-# test input is a load of the pad net, and they reached their clock pins up
-# to 0.7 ns before the latest core sink (run B). That input becomes a root of
-# its own, with every sink below the mux, so that balancing puts its delay
-# cells there, where they lie in the clock path in test_mode only.
-proc sinks_below {net} {
-  set sinks {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} continue
-    if {[clock_pin $iterm]} {
-      lappend sinks $iterm
-      continue
-    }
-    foreach output {X Y} {
-      set next [[$iterm getInst] findITerm $output]
-      if {$next ne "NULL" && [$next getNet] ne "NULL"} {
-        lappend sinks {*}[sinks_below [$next getNet]]
-      }
-    }
-  }
-  return $sinks
-}
-set div4_mux [$block findInst u_core.u_div4_clock_mux.u_cell]
-set div4_sinks [sinks_below [[$div4_mux findITerm X] getNet]]
-if {[llength $div4_sinks] == 0} {
-  error "no clock sinks below u_core.u_div4_clock_mux.u_cell"
-}
-add_roots [$div4_mux findITerm A1] $div4_sinks
-puts "[llength $div4_sinks] divided-clock sinks balanced at the test input of their mux"
-
 # LATENCY BALANCING
 # The pad tree reaches the taps, and the leaf trees below them reach their
 # sinks, at somewhat different times. A chain of delay cells ahead of each
 # early leaf group moves its latest sink up towards the latest sink of all.
 # Each round adds at most one cell to a group, counted at a little more than
 # its slow-corner delay and placed at the group's root pin, so that the groups
-# approach the target from below.
+# approach the target from below. The target is the latest group at the
+# first round of each phase and stays there: a cell whose delay on its load
+# came out above its count took a group past the latest, and chasing it
+# raised the latest SRAM pin from 3.20 to 3.43 ns in twelve rounds.
 # Latencies are those of the rising edge of core_clk in shift, where the bus
 # tree hangs on it too.
 proc group_latency {sinks} {
@@ -555,6 +639,7 @@ proc pin_root {root sinks} {
 }
 set delay_cells {}
 foreach phase {groups pins} {
+  set target ""
   for {set round 0} {$round < $cts_balance_rounds} {incr round} {
     set latencies [measure]
     set latest_all 0.0
@@ -565,10 +650,13 @@ foreach phase {groups pins} {
       set latest_all [expr {max($latest_all, [lindex $latency 1])}]
       set earliest_all [expr {min($earliest_all, [lindex $latency 0])}]
     }
+    if {$target eq ""} {
+      set target $latest_all
+    }
     set inserted 0
     foreach {root sinks} $roots latency $latencies {
       if {[pin_root $root $sinks] != ($phase eq "pins")} continue
-      set missing [expr {$latest_all - [lindex $latency 1]}]
+      set missing [expr {$target - [lindex $latency 1]}]
       set root_pin [string map {\\ {}} [[$root getInst] getName]]/[[$root getMTerm] getName]
       set box [$root getBBox]
       set location [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
@@ -582,7 +670,8 @@ foreach phase {groups pins} {
         break
       }
     }
-    puts [format "balance %s round %d: sinks %.3f to %.3f ns, %d delay cells added" $phase $round $earliest_all $latest_all $inserted]
+    puts [format "balance %s round %d: target %.3f ns, sinks %.3f to %.3f ns, %d delay cells added" \
+      $phase $round $target $earliest_all $latest_all $inserted]
     if {$inserted == 0} break
     detailed_placement
   }

@@ -88,7 +88,7 @@ set cts_min_group 4                    ;# sinks for a leaf buffer or gate copy o
 set cts_tap_buffer sg13g2_buf_16
 set cts_leaf_buffer sg13g2_buf_8
 set cts_long_leaf_span 400             ;# um, half-perimeter of a leaf net's clock pins before it is cut in two
-set cts_balance_rounds 8
+set cts_balance_rounds 14
 set cts_delay_cells {sg13g2_dlygate4sd3_1 0.62 sg13g2_dlygate4sd2_1 0.42 sg13g2_dlygate4sd1_1 0.26 sg13g2_buf_2 0.13 sg13g2_buf_1 0.09}
 set setup_margin 0.05                  ;# ns
 set hold_margin 0.1                    ;# ns, so that hold survives extraction at sign-off
