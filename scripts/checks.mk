@@ -73,21 +73,30 @@ power-runs-fails: $(POWER_NETLIST) $(POWER_SPEF)
 
 # STATIC DROP AT 1.25 TIMES THE VIRUS POWER
 # The virus activity comes from power-runs, which writes it even when a run
-# fails. The drop script checks that it annotates the database's netlist and
-# that its core power is the one in the power table.
+# fails. Its power per instance is taken in a timing session, which checks
+# that the activity annotates the database's netlist and that its core power
+# is the one in the power table; the grid is solved in a second session.
 $(VIRUS_SAIF): $(POWER_NETLIST) $(POWER_SPEF)
 	-$(MAKE) power-runs
 
+IR_POWER_FILE := $(CHECKS_BUILD)/ir/instance_power.txt
+IR_POWER_ENV = IR_REPORT_DB=$(IR_CHECK_DB) IR_REPORT_SAIF=$(VIRUS_SAIF) IR_REPORT_SPEF=$(POWER_SPEF) \
+  IR_REPORT_DIR=$(CHECKS_BUILD)/ir IR_REPORT_POWER_TABLE=$(POWER_TABLE)
+
 ir-margin: $(VIRUS_SAIF)
-	IR_DB=$(IR_CHECK_DB) IR_SAIF=$(VIRUS_SAIF) IR_SPEF="$(POWER_SPEF)" IR_POWER=$(POWER_TABLE) IR_OUT=$(CHECKS_BUILD)/ir \
+	@mkdir -p $(CHECKS_BUILD)/ir
+	@rm -f $(IR_POWER_FILE)
+	$(IR_POWER_ENV) openroad -no_init -no_splash -exit scripts/virus_power.tcl
+	IR_DB=$(IR_CHECK_DB) IR_POWER_FILE=$(IR_POWER_FILE) IR_OUT=$(CHECKS_BUILD)/ir \
 	  openroad -no_init -no_splash -exit scripts/ir_margin.tcl
 
 # The check must catch a supply pin that no pad provides.
 ir-margin-fails: $(VIRUS_SAIF)
-	@mkdir -p $(CHECKS_BUILD)/ir_fault
+	@mkdir -p $(CHECKS_BUILD)/ir $(CHECKS_BUILD)/ir_fault
+	@if [ ! -f $(IR_POWER_FILE) ]; then $(IR_POWER_ENV) openroad -no_init -no_splash -exit scripts/virus_power.tcl; fi
 	FAULT_INPUT=$(IR_CHECK_DB) FAULT_OUTPUT=$(CHECKS_BUILD)/ir_fault/stray_source.odb \
 	  openroad -no_init -no_splash -exit tests/power/ir_stray_source.tcl
-	@if IR_DB=$(CHECKS_BUILD)/ir_fault/stray_source.odb IR_SAIF=$(VIRUS_SAIF) IR_SPEF="$(POWER_SPEF)" IR_OUT=$(CHECKS_BUILD)/ir_fault \
+	@if IR_DB=$(CHECKS_BUILD)/ir_fault/stray_source.odb IR_POWER_FILE=$(IR_POWER_FILE) IR_OUT=$(CHECKS_BUILD)/ir_fault \
 	    openroad -no_init -no_splash -exit scripts/ir_margin.tcl > $(CHECKS_BUILD)/ir_fault/check.log 2>&1; then \
 	  cat $(CHECKS_BUILD)/ir_fault/check.log; echo "ir_margin passed a grid fed from the core centre"; exit 1; fi
 	@grep 'FAIL VDD sources' $(CHECKS_BUILD)/ir_fault/check.log

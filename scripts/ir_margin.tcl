@@ -1,8 +1,10 @@
 source flow/settings.tcl
 set_thread_count 4
+source scripts/supply_pads.tcl
 
 set scale 1.25                         ;# the drop target holds at 1.25 times the virus power
 set limit_mv 24.0                      ;# 2% of 1.2 V per rail
+set supply 1.2
 set out_dir $::env(IR_OUT)
 file mkdir $out_dir
 
@@ -23,29 +25,21 @@ proc finish {} {
   exit [expr {$failed > 0}]
 }
 
-set spef [expr {[info exists ::env(IR_SPEF)] ? $::env(IR_SPEF) : ""}]
-set power_table [expr {[info exists ::env(IR_POWER)] ? $::env(IR_POWER) : ""}]
-foreach path [concat [list $::env(IR_DB) $::env(IR_SAIF)] $spef $power_table] {
+set power_file $::env(IR_POWER_FILE)
+foreach path [list $::env(IR_DB) $power_file] {
   if {![file exists $path]} {
     report FAIL inputs "missing $path"
     finish
   }
 }
-foreach lib [dict get $corner_libs typ] {
-  read_liberty $lib
-}
+
+# The grid is solved in a session without Liberty. With Liberty and activity
+# loaded, analyze_power_grid adds the timer's own instance power to the power
+# set here, which doubled the load.
 read_db $::env(IR_DB)
 set block [ord::get_db_block]
-read_sdc flow/sdc/func.sdc
-if {$spef eq ""} {
-  source $platform_dir/setRC.tcl
-  estimate_parasitics -placement
-  set wires "wire loads estimated from placement"
-} else {
-  read_spef $spef
-  set wires "wires from $spef"
-}
-
+set_pdnsim_net_voltage -net VDD -voltage $supply
+set_pdnsim_net_voltage -net VSS -voltage 0.0
 set routed 0
 foreach net [$block getNets] {
   if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
@@ -53,63 +47,16 @@ foreach net [$block getNets] {
     break
   }
 }
-puts "ir_margin: [$block getName] from $::env(IR_DB), [expr {$routed ? "routed" : "placed, not routed"}], $wires"
+puts "ir_margin: [$block getName] from $::env(IR_DB), [expr {$routed ? "routed" : "placed, not routed"}]"
 
 # SOURCES
-# The drop analysis takes its sources from the supply pins of each rail,
-# which must lie on the six supply pads of that rail (the pad cell or the
-# bond pad in front of it) and nowhere else.
-proc inside {box outer} {
-  return [expr {[$box xMin] >= [$outer xMin] && [$box xMax] <= [$outer xMax] &&
-                [$box yMin] >= [$outer yMin] && [$box yMax] <= [$outer yMax]}]
-}
-proc touches {one other} {
-  return [expr {[$one xMin] <= [$other xMax] && [$other xMin] <= [$one xMax] &&
-                [$one yMin] <= [$other yMax] && [$other yMin] <= [$one yMax]}]
-}
-set bond_pads {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] eq "COVER"} {
-    lappend bond_pads $inst
-  }
-}
+# The supply pins of each rail must lie on the six supply pads of that rail
+# and nowhere else.
 foreach {net_name master_name} {VDD sg13g2_IOPadVdd VSS sg13g2_IOPadVss} {
-  set areas {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $master_name} continue
-    dict lappend areas [$inst getName] [$inst getBBox]
-    foreach bond_pad $bond_pads {
-      if {[touches [$bond_pad getBBox] [$inst getBBox]]} {
-        dict lappend areas [$inst getName] [$bond_pad getBBox]
-      }
-    }
-  }
-  set bterm [$block findBTerm $net_name]
-  set fed {}
-  set stray 0
-  set pins 0
-  if {$bterm ne "NULL"} {
-    foreach bpin [$bterm getBPins] {
-      foreach box [$bpin getBoxes] {
-        incr pins
-        set owner ""
-        dict for {pad boxes} $areas {
-          foreach area $boxes {
-            if {[inside $box $area]} {
-              set owner $pad
-            }
-          }
-        }
-        if {$owner eq ""} {
-          incr stray
-        } elseif {$owner ni $fed} {
-          lappend fed $owner
-        }
-      }
-    }
-  }
-  set detail "$pins pin shapes on [llength $fed] of [dict size $areas] $master_name pads, $stray elsewhere"
-  if {[dict size $areas] == 6 && [llength $fed] == 6 && $stray == 0} {
+  set result [supply_pad_sources $block $net_name $master_name]
+  set fed [dict get $result fed]
+  set detail "[dict get $result pins] pin shapes on [dict size $fed] of [dict get $result pads] $master_name pads, [dict get $result stray] elsewhere"
+  if {[dict get $result pads] == 6 && [dict size $fed] == 6 && [dict get $result stray] == 0} {
     report ok "$net_name sources" $detail
   } else {
     report FAIL "$net_name sources" $detail
@@ -117,73 +64,26 @@ foreach {net_name master_name} {VDD sg13g2_IOPadVdd VSS sg13g2_IOPadVss} {
 }
 
 # VIRUS POWER PER INSTANCE
-# The activity must come from a simulation of this database's netlist: a
-# file from another netlist leaves the cells it lacks (the clock tree, hold
-# buffers) without activity. Only outputs that drive nothing and the pad
-# pins off the chip may lack one.
-read_saif -scope power_tb/bench/dut $::env(IR_SAIF)
-sta::with_output_to_variable annotation {
-  report_activity_annotation -report_unannotated
-}
-set unannotated 0
-set loaded {}
-foreach line [split $annotation "\n"] {
-  if {[regexp {^ (\S+)$} $line -> name]} {
-    incr unannotated
-    set net [get_nets -quiet -of_objects [get_pins $name]]
-    if {![string match */pad $name] && $net ni {"" NULL} &&
-        [get_pins -quiet -of_objects $net -filter "direction==input"] ne ""} {
-      lappend loaded $name
-    }
-  }
-}
-if {![regexp -line {^saif\s+(\d+)} $annotation -> annotated]} {
-  set annotated 0
-}
-set pins [expr {$annotated + $unannotated}]
-set detail [format "%d of %d pins annotated from %s (%.2f%%), %d without activity drive loads" $annotated $pins \
-  $::env(IR_SAIF) [expr {$pins > 0 ? 100.0 * $annotated / $pins : 0.0}] [llength $loaded]]
-if {$annotated == 0 || $loaded ne ""} {
-  report FAIL activity "$detail[expr {$loaded eq "" ? "" : ", for example [lindex $loaded 0]"}]"
-} else {
-  report ok activity $detail
-}
-set scene [sta::cmd_scene]
 set core_power 0.0
-set pad_power 0.0
 set instances 0
-foreach inst [get_cells *] {
-  if {[get_lib_cells -quiet -of_objects $inst] eq ""} continue
-  set total [lindex [sta::instance_power $inst $scene] 3]
-  # A pad's Liberty power is mostly its driver on IOVDD, so pads draw nothing from the core rails here.
-  if {[string match sg13g2_IOPad* [get_property $inst ref_name]]} {
-    set pad_power [expr {$pad_power + $total}]
-    set_pdnsim_inst_power -inst [[sta::sta_to_db_inst $inst] getName] -power 0.0
-    continue
+set handle [open $power_file]
+while {[gets $handle line] >= 0} {
+  lassign $line name power
+  if {[$block findInst $name] eq "NULL"} {
+    report FAIL "instance power" "$power_file names $name, which is not in the database"
+    finish
   }
-  set core_power [expr {$core_power + $total}]
-  set_pdnsim_inst_power -inst [[sta::sta_to_db_inst $inst] getName] -power [expr {$scale * $total}]
+  set_pdnsim_inst_power -inst $name -power [expr {$scale * $power}]
+  set core_power [expr {$core_power + $power}]
   incr instances
 }
-puts [format "ir_margin: virus core power %.2f mW over %d instances (pads %.2f mW, set to zero), analysed at %.2f mW" \
-  [expr {1000 * $core_power}] $instances [expr {1000 * $pad_power}] [expr {1000 * $scale * $core_power}]]
-
-# The core power must be the one that the power runs reported for the virus.
-if {$power_table ne ""} {
-  set handle [open $power_table]
-  set table [read $handle]
-  close $handle
-  if {![regexp -line {^virus ([0-9.]+) } $table -> reported]} {
-    report FAIL "virus power" "$power_table has no virus row"
-  } else {
-    set detail [format "%.2f mW here, %.2f mW in %s" [expr {1000 * $core_power}] $reported $power_table]
-    if {abs(1000 * $core_power - $reported) > 0.01 * $reported} {
-      report FAIL "virus power" "$detail, more than 1% apart"
-    } else {
-      report ok "virus power" $detail
-    }
-  }
+close $handle
+if {$instances == 0} {
+  report FAIL "instance power" "no instance in $power_file"
+  finish
 }
+puts [format "ir_margin: virus core power %.2f mW over %d instances from %s, analysed at %.2f mW" \
+  [expr {1000 * $core_power}] $instances $power_file [expr {1000 * $scale * $core_power}]]
 
 # DROP PER RAIL
 foreach net_name {VDD VSS} {
@@ -195,12 +95,19 @@ foreach net_name {VDD VSS} {
   set handle [open $log]
   set text [read $handle]
   close $handle
-  if {$result || ![regexp {Worstcase IR drop\s*:\s*([0-9.eE+-]+)\s*V} $text -> drop]} {
-    report FAIL "$net_name drop" "analyze_power_grid gave no worst drop: $message"
+  if {$result || ![regexp {Worstcase IR drop\s*:\s*([0-9.eE+-]+)\s*V} $text -> drop] ||
+      ![regexp {Total power\s*:\s*([0-9.eE+-]+)\s*W} $text -> total]} {
+    report FAIL "$net_name drop" "analyze_power_grid gave no worst drop or total power: $message"
     continue
   }
   set drop_mv [expr {1000.0 * $drop}]
   regexp {Average IR drop\s*:\s*([0-9.eE+-]+)\s*V} $text -> average
+
+  # The solved load must be the power set here, and no other.
+  if {abs($total - $scale * $core_power) > 0.01 * $scale * $core_power} {
+    report FAIL "$net_name load" [format "the grid solved %.2f mW, %.2f mW were set" [expr {1000 * $total}] \
+      [expr {1000 * $scale * $core_power}]]
+  }
 
   # Worst instance: lowest voltage on VDD, highest on VSS.
   set worst ""
@@ -214,8 +121,8 @@ foreach net_name {VDD VSS} {
     }
   }
   close $handle
-  set detail [format "worst %.2f mV at %s (%.0f, %.0f um), average %.2f mV, limit %.1f mV" $drop_mv \
-    [lindex $worst 1] [lindex $worst 2] [lindex $worst 3] [expr {1000.0 * $average}] $limit_mv]
+  set detail [format "worst %.2f mV at %s (%.0f, %.0f um), average %.2f mV, limit %.1f mV, load %.2f mW" $drop_mv \
+    [lindex $worst 1] [lindex $worst 2] [lindex $worst 3] [expr {1000.0 * $average}] $limit_mv [expr {1000 * $total}]]
   if {$drop_mv > $limit_mv} {
     report FAIL "$net_name drop" $detail
   } else {

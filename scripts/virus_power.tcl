@@ -37,6 +37,25 @@ if {[regexp -line {^saif\s+(\d+)} $text -> annotated] && [regexp -line {^unannot
   lappend problems "activity annotation not reported"
 }
 
+# The activity must come from a simulation of this database's netlist: a
+# file from another netlist leaves the cells it lacks (the clock tree, hold
+# buffers) without activity. Only outputs that drive nothing and the pad
+# pins off the chip may lack one.
+set text [capture {report_activity_annotation -report_unannotated}]
+set loaded {}
+foreach line [split $text "\n"] {
+  if {[regexp {^ (\S+)$} $line -> name]} {
+    set net [get_nets -quiet -of_objects [get_pins $name]]
+    if {![string match */pad $name] && $net ni {"" NULL} &&
+        [get_pins -quiet -of_objects $net -filter "direction==input"] ne ""} {
+      lappend loaded $name
+    }
+  }
+}
+if {$loaded ne ""} {
+  lappend problems "[llength $loaded] pins without activity drive loads, for example [lindex $loaded 0]"
+}
+
 # POWER BREAKDOWN
 set text [capture {report_power -digits 4}]
 puts $breakdown [format "%-14s %9s %9s %9s %9s" group internal switching leakage total]
@@ -70,6 +89,21 @@ foreach inst [get_cells *] {
 close $powers
 puts $breakdown [format "core power drawn from VDD and VSS: %.2f mW over %d instances (pads set to zero)" \
   [expr {1000.0 * $core_power}] $count]
+
+# The core power must be the one that the power runs reported for the virus.
+if {[info exists ::env(IR_REPORT_POWER_TABLE)]} {
+  set handle [open $::env(IR_REPORT_POWER_TABLE)]
+  set table [read $handle]
+  close $handle
+  if {![regexp -line {^virus ([0-9.]+) } $table -> reported]} {
+    lappend problems "$::env(IR_REPORT_POWER_TABLE) has no virus row"
+  } elseif {abs(1000 * $core_power - $reported) > 0.01 * $reported} {
+    lappend problems [format "core power %.2f mW, %.2f mW in %s, more than 1%% apart" \
+      [expr {1000 * $core_power}] $reported $::env(IR_REPORT_POWER_TABLE)]
+  } else {
+    puts $breakdown [format "virus core power in %s: %.2f mW" $::env(IR_REPORT_POWER_TABLE) $reported]
+  }
+}
 
 foreach problem $problems {
   puts $breakdown "FAIL $problem"
