@@ -45,8 +45,9 @@ ci-checks: place
 # Rebuilds every stage up to the GDS, then runs the whole sign-off in the
 # background while the project's own checks, each with its failing case, the
 # hand-off views and the pin list run in the foreground. The timing and virus
-# IR reports come last, since they read the sign-off's report.json. Every
-# part runs even when an earlier one fails; the target fails if any did.
+# IR reports come last, since they read the sign-off's report.json. The
+# sign-off figures are written to runs/signoff.csv. Every part runs even when
+# an earlier one fails; the target fails if any did.
 SIGNOFF_OUT := build/signoff/konya_dfe
 SIGNOFF_LOG := build/signoff/konya_dfe.log
 SIGNOFF_OWN := final-checks final-checks-fail own-checks own-checks-fails formal formal-fails \
@@ -54,7 +55,7 @@ SIGNOFF_OWN := final-checks final-checks-fail own-checks own-checks-fails formal
 signoff: final
 	@mkdir -p build/signoff
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) > $(SIGNOFF_LOG) 2>&1 & run=$$!; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT) > $(SIGNOFF_LOG) 2>&1 & run=$$!; \
 	$(MAKE) -k $(SIGNOFF_OWN) || status=1; \
 	wait $$run || status=1; \
 	cat $(SIGNOFF_LOG); \
