@@ -355,6 +355,43 @@ foreach corner $corners {
     "localparam PROBE_NAME = \"[unescape $probe]\";"] "\n"]\n
 }
 
+# SIMULATED NETLIST
+# Icarus matches no timing path from a port that shares its net with another
+# port of the same instance: on run I one SRAM had A_BIST_CLK and B_BIST_CLK
+# on one tree net, and its B_BIST_CLK to B_DOUT arc was refused. In the copy
+# that is simulated, each such port after the first takes the net through a
+# zero-delay assign of its own.
+set handle [open $netlist]
+set text [read $handle]
+close $handle
+set split_ports 0
+set pieces {}
+set position 0
+foreach {range} [regexp -all -indices -inline {RM_IHPSG13_2P_\w+\s+\\?\S+\s*\([^;]*\);} $text] {
+  lassign $range first last
+  set statement [string range $text $first $last]
+  set seen {}
+  set aliases ""
+  foreach pin {A_CLK B_CLK A_BIST_CLK B_BIST_CLK} {
+    if {![regexp "\\.$pin\\(\\s*(\[^()\\s\]+)\\s*\\)" $statement -> net]} continue
+    if {[dict exists $seen $net]} {
+      set alias mbist_sim_port_$split_ports
+      regsub "\\.$pin\\(\\s*\[^()\\s\]+\\s*\\)" $statement ".$pin\($alias\)" statement
+      append aliases " wire $alias;\n assign $alias = $net ;\n"
+      incr split_ports
+    }
+    dict set seen $net 1
+  }
+  lappend pieces [string range $text $position [expr {$first - 1}]] $aliases $statement
+  set position [expr {$last + 1}]
+}
+lappend pieces [string range $text $position end]
+set netlist_sim $out_dir/netlist_sim.v
+set handle [open $netlist_sim w]
+puts -nonewline $handle [join $pieces ""]
+close $handle
+puts "mbist_netlist: $split_ports SRAM clock ports that share a net given a net of their own in $netlist_sim"
+
 # COMPILE AND RUN
 set commands {}
 foreach corner [dict keys $statistics] {
@@ -369,7 +406,7 @@ foreach corner [dict keys $statistics] {
   }
   if {[catch {exec timeout $timeout iverilog -g2012 -gspecify {*}$tops -o $image -I$out_dir/$corner \
       -I$kit/sg13g2_sram/verilog $kit/sg13g2_stdcell/verilog/sg13g2_udp.v $out_dir/sg13g2_stdcell_sdf.v \
-      $out_dir/sg13g2_io_sdf.v {*}$sram_models $netlist tests/mbist/mbist_tb.sv {*}$fault_files >& $compile_log}] ||
+      $out_dir/sg13g2_io_sdf.v {*}$sram_models $netlist_sim tests/mbist/mbist_tb.sv {*}$fault_files >& $compile_log}] ||
       ![file exists $image]} {
     report FAIL "$corner compile" "iverilog failed: [log_tail $compile_log]"
     dict unset statistics $corner
