@@ -62,8 +62,8 @@ Power
 The power-virus bench run (every branch on, full-scale uncorrelated samples, maximum step sizes, every SRAM at its full rate) is the highest-power case and is the one the grid is signed off on.
 
 - ``make ir-report`` writes the virus power breakdown at typical (1.2 V, 25 C) with the extracted typical parasitics of the final layout to ``build/reports/ir/ir_report.txt`` (POWER BREAKDOWN), split into clock, sequential, combinational, SRAM macros and pads.
-- Run H's sign-off power check read 90.10 mW on the virus run, pads included (run record G and H: BIST address slew, write gate drivers, antenna repair by size, section Whole sign-off run on run H).
-- The power of every bench run, workload included, comes from ``make power-runs`` on the synthesized netlist. These figures have no clock tree and no wires and are estimates (run record Own checks on the synthesized netlist and the placed grid, section Power of every bench run). On run H the virus read 47.16 mW of core power and the workload 43.49 mW (run record G and H, section Whole sign-off run on run H).
+- Run I's sign-off power check read 89.81 mW on the virus run, pads included (run record Closure run I and release 1.0, section Sign-off).
+- ``make power-runs`` measures every bench run on the final netlist at typical with the extracted typical parasitics, each from its own activity. On run I the virus drew 85.80 mW of core power, the workload 76.17 mW and MBIST 28.44 mW (same record, section Own scripts).
 
 The pad cells draw most of their own power from IOVDD, which is not counted against the core rails.
 
@@ -75,7 +75,8 @@ The specification's limit is 24 mV of static drop per core rail at 1.25 times th
 - STATIC DROP gives the worst and average drop per rail at the virus power and at 1.25 times.
 - WORST POINT gives the location of the worst pin, the cells under it and the cells that draw most around it.
 - CURRENT FROM EACH CORE SUPPLY PAD gives the current per pad, which is what a package model needs for its bond wires.
-- SIGN-OFF IR CHECK sets the sign-off figure beside our own. Run H's sign-off ir check passed at 4.1 mV with ideal supplies at the pads (run record G and H, section Whole sign-off run on run H).
+- SIGN-OFF IR CHECK sets the sign-off figure beside our own. Run I's sign-off ir check passed at 4.10 mV on VDD and 3.93 mV on VSS at the virus power, with ideal supplies at the pads (run record Closure run I and release 1.0, section Sign-off).
+- On run I our own check read 6.18 mV on VDD and 5.64 mV on VSS at 1.25 times the virus power.
 
 A board or package drop comes on top of these figures, since they take each pad as an ideal source.
 
@@ -106,7 +107,7 @@ Clocks
      - 29.7 MHz (``core_clk`` divided by four)
      - forwarded to the decoder, low during reset
 
-``core_clk``, ``in_clk`` and ``tck`` are asynchronous to each other. In ``test_mode`` the bus and divided domains run on ``core_clk``, so ``out_clk`` then carries ``core_clk`` itself. Clock insertion from the ``core_clk`` pad and skew per mode and corner are in ``build/reports/timing_summary.txt`` (CORE CLOCK FROM THE PAD). The specification's limits are 3.5 ns and 0.6 ns. Functional use and MBIST meet them on run H, and scan shift does not at the slow and typical corners (signoff/pending, clock_tree).
+``core_clk``, ``in_clk`` and ``tck`` are asynchronous to each other. In ``test_mode`` the bus and divided domains run on ``core_clk``, so ``out_clk`` then carries ``core_clk`` itself. Clock insertion from the ``core_clk`` pad and skew per mode and corner are in ``build/reports/timing_summary.txt`` (CORE CLOCK FROM THE PAD). The specification's limits are 3.5 ns and 0.6 ns. Functional use and MBIST meet them on run I at every corner, and scan shift misses the skew at the slow corner by 0.12 ns (signoff/pending, clock_tree). The shift timing of the timing report is taken with this tree and propagated clocks, and it passes.
 
 Board timing and load
 ---------------------
@@ -173,7 +174,7 @@ Scan
 
 Scan is entered with ``test_mode`` and ``scan_en`` both high and shifts at 20 MHz on ``core_clk``. In ``test_mode`` every clock gate is open, the bus and divided domains run on ``core_clk`` and every synchronized reset follows ``rst_n``, which is held high while shifting. ``scan_in`` is ignored and ``scan_out`` is held low while ``test_mode`` is low. The TAP is not scanned.
 
-Chain lengths are those of run H, read from ``build/flow/reports/scan_chains.txt``:
+Chain lengths are those of run I, read from ``build/flow/reports/scan_chains.txt``:
 
 .. list-table::
    :header-rows: 1
@@ -275,8 +276,7 @@ Views
 Open items
 ----------
 
-The rows of ``signoff/pending`` stand open on run H:
+The rows of ``signoff/pending`` stand open on run I:
 
 - The sign-off routing check's top_layer item counts the 40 signal bond pads on TopMetal2 as signal routing above Metal5. It is a fault of the tool, and our own floorplan check finds no routed signal wire above Metal5.
-- The clock tree misses the specification's skew and insertion limits in scan shift at the slow and typical corners. Functional use and MBIST meet them at every corner.
-- The standard-cell count lies above the specification's estimate of about 32,000 cells.
+- The clock tree misses the specification's skew limit in scan shift at the slow corner (0.719 ns against 0.6 ns). Functional use and MBIST meet both limits at every corner, and so does scan shift at typical and fast.

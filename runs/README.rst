@@ -126,3 +126,23 @@ One row per flow run that decided something. Setup figures are at the slow corne
      - 0 (every rule passes)
      - 957,511 (55.98% with SRAMs)
      - third-full-pass.rst
+   * - C2
+     - 71b57e6 (trials V3 to V6 on run H's placement)
+     - clock tree and hold repair
+     - flow +0.286 (func; shift +0.326), V6
+     - 0
+     - fast -0.057 (shift), repaired by the ECO
+     - not routed
+     - not routed
+     - not measured
+     - shift-clock-tree.rst
+   * - I
+     - b3448ce, clean checkout and empty ``build/``
+     - GDS with seal ring and fill; whole sign-off run, recorded in ``signoff.csv``; every own script, views, pin list, reports
+     - sign-off +0.172 (shift; func +0.244)
+     - 0
+     - +0.090 (sign-off)
+     - 0
+     - 0 (every rule passes)
+     - 955,227 (55.92% with SRAMs)
+     - closure-run.rst
