@@ -1,6 +1,6 @@
 source flow/settings.tcl
 set_thread_count 4
-source scripts/supply_pads.tcl
+source scripts/power_grid.tcl
 
 set scale 1.25                         ;# the drop target holds at 1.25 times the virus power
 set limit_mv 24.0                      ;# 2% of 1.2 V per rail
@@ -87,21 +87,12 @@ puts [format "ir_margin: virus core power %.2f mW over %d instances from %s, ana
 
 # DROP PER RAIL
 foreach net_name {VDD VSS} {
-  set log $out_dir/ir_$net_name.log
-  set result [catch {
-    tee -quiet -file $log [list analyze_power_grid -net $net_name \
-      -error_file $out_dir/ir_${net_name}_errors.txt -voltage_file $out_dir/ir_${net_name}_voltages.csv]
-  } message]
-  set handle [open $log]
-  set text [read $handle]
-  close $handle
-  if {$result || ![regexp {Worstcase IR drop\s*:\s*([0-9.eE+-]+)\s*V} $text -> drop] ||
-      ![regexp {Total power\s*:\s*([0-9.eE+-]+)\s*W} $text -> total]} {
-    report FAIL "$net_name drop" "analyze_power_grid gave no worst drop or total power: $message"
+  if {[catch {rail_drop $net_name $out_dir/ir_$net_name $supply} rail]} {
+    report FAIL "$net_name drop" $rail
     continue
   }
-  set drop_mv [expr {1000.0 * $drop}]
-  regexp {Average IR drop\s*:\s*([0-9.eE+-]+)\s*V} $text -> average
+  dict with rail {}
+  set drop_mv [expr {1000.0 * $worst}]
 
   # The solved load must be the power set here, and no other.
   if {abs($total - $scale * $core_power) > 0.01 * $scale * $core_power} {
@@ -109,20 +100,9 @@ foreach net_name {VDD VSS} {
       [expr {1000 * $scale * $core_power}]]
   }
 
-  # Worst instance: lowest voltage on VDD, highest on VSS.
-  set worst ""
-  set handle [open $out_dir/ir_${net_name}_voltages.csv]
-  gets $handle
-  while {[gets $handle line] >= 0} {
-    lassign [split $line ,] instance terminal layer x y voltage
-    set key [expr {$net_name eq "VDD" ? -$voltage : $voltage}]
-    if {$worst eq "" || $key > [lindex $worst 0]} {
-      set worst [list $key $instance $x $y]
-    }
-  }
-  close $handle
+  lassign $point - instance x y
   set detail [format "worst %.2f mV at %s (%.0f, %.0f um), average %.2f mV, limit %.1f mV, load %.2f mW" $drop_mv \
-    [lindex $worst 1] [lindex $worst 2] [lindex $worst 3] [expr {1000.0 * $average}] $limit_mv [expr {1000 * $total}]]
+    $instance $x $y [expr {1000.0 * $average}] $limit_mv [expr {1000 * $total}]]
   if {$drop_mv > $limit_mv} {
     report FAIL "$net_name drop" $detail
   } else {

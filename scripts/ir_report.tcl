@@ -1,6 +1,6 @@
 source flow/settings.tcl
 set_thread_count 4
-source scripts/supply_pads.tcl
+source scripts/power_grid.tcl
 
 set out_dir $::env(IR_REPORT_DIR)
 set supply 1.2
@@ -123,36 +123,12 @@ foreach {load scale} {virus 1.0 scaled 1.25} {
   }
   foreach net_name {VDD VSS} {
     set stem $out_dir/ir_${net_name}_$load
-    set status [catch {
-      tee -quiet -file $stem.log [list analyze_power_grid -net $net_name -voltage_file ${stem}_voltages.csv \
-        -error_file ${stem}_errors.txt -enable_em -em_outfile ${stem}_currents.csv]
-    } message]
-    set handle [open $stem.log]
-    set text [read $handle]
-    close $handle
-    if {$status || ![regexp {Worstcase IR drop\s*:\s*([0-9.eE+-]+)\s*V} $text -> worst] ||
-        ![regexp {Average IR drop\s*:\s*([0-9.eE+-]+)\s*V} $text -> average] ||
-        ![regexp {Total power\s*:\s*([0-9.eE+-]+)\s*W} $text -> total]} {
-      lappend problems "$net_name $load: analyze_power_grid gave no drop: $message"
+    if {[catch {rail_drop $net_name $stem $supply -enable_em -em_outfile ${stem}_currents.csv} rail]} {
+      lappend problems "$net_name $load: $rail"
       continue
     }
-
-    # Worst instance terminal: lowest voltage on VDD, highest on VSS.
-    set worst_point ""
-    set handle [open ${stem}_voltages.csv]
-    gets $handle
-    while {[gets $handle line] >= 0} {
-      lassign [split $line ,] instance terminal layer x y voltage
-      set drop [expr {$net_name eq "VDD" ? $supply - $voltage : $voltage}]
-      if {$worst_point eq "" || $drop > [lindex $worst_point 0]} {
-        set worst_point [list $drop $instance $x $y]
-      }
-    }
-    close $handle
-    if {$worst_point eq ""} {
-      lappend problems "$net_name $load: no voltages in ${stem}_voltages.csv"
-      continue
-    }
+    dict with rail {}
+    set worst_point $point
 
     set currents [pad_currents ${stem}_currents.csv [dict get $sources $net_name] $dbu]
     set pad_sum [sum [dict values $currents]]

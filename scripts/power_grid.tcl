@@ -56,3 +56,37 @@ proc supply_pad_sources {block net_name master_name} {
   }
   return [dict create pads [dict size $areas] fed $fed stray $stray pins $pins]
 }
+
+# The static drop of one rail, with the solver's files under stem. The result
+# is a dict of the worst and average drop and the total power (V and W), and
+# the worst instance terminal {drop instance x y}: lowest voltage on VDD,
+# highest on VSS. An unsolved rail or an empty voltage file is an error.
+proc rail_drop {net_name stem supply args} {
+  set status [catch {
+    tee -quiet -file $stem.log [list analyze_power_grid -net $net_name -voltage_file ${stem}_voltages.csv \
+      -error_file ${stem}_errors.txt {*}$args]
+  } message]
+  set handle [open $stem.log]
+  set text [read $handle]
+  close $handle
+  if {$status || ![regexp {Worstcase IR drop\s*:\s*([0-9.eE+-]+)\s*V} $text -> worst] ||
+      ![regexp {Average IR drop\s*:\s*([0-9.eE+-]+)\s*V} $text -> average] ||
+      ![regexp {Total power\s*:\s*([0-9.eE+-]+)\s*W} $text -> total]} {
+    error "analyze_power_grid gave no drop: $message"
+  }
+  set point ""
+  set handle [open ${stem}_voltages.csv]
+  gets $handle
+  while {[gets $handle line] >= 0} {
+    lassign [split $line ,] instance terminal layer x y voltage
+    set drop [expr {$net_name eq "VDD" ? $supply - $voltage : $voltage}]
+    if {$point eq "" || $drop > [lindex $point 0]} {
+      set point [list $drop $instance $x $y]
+    }
+  }
+  close $handle
+  if {$point eq ""} {
+    error "no voltages in ${stem}_voltages.csv"
+  }
+  return [dict create worst $worst average $average total $total point $point]
+}
