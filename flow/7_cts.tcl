@@ -21,6 +21,19 @@ proc place_at {inst x y} {
   $inst setLocation [expr {int($x)}] [expr {int($y)}]
   $inst setPlacementStatus PLACED
 }
+# A clock buffer at (x, y), fed from input_net, driving a new clock net named
+# after it. New nets end in _net, since a net that shares its name with an
+# instance makes the parasitics file ambiguous.
+proc clock_buffer {master name x y input_net} {
+  global block
+  set inst [odb::dbInst_create $block $master $name]
+  place_at $inst $x $y
+  [$inst findITerm A] connect $input_net
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$inst findITerm X] connect $net
+  return $inst
+}
 proc centroid {iterms} {
   set x 0.0
   set y 0.0
@@ -133,8 +146,7 @@ while {$merged} {
 # Each region gets one tap buffer at the centre of its sinks, fed from the
 # pad net. The tap drives a copy of every clock gate that has sinks in the
 # region and one leaf buffer for the ungated sinks, which stands in for the
-# gate's delay. New nets end in _net, since a net that shares its name with an
-# instance makes the parasitics file ambiguous.
+# gate's delay.
 set tap_master [$db findMaster $cts_tap_buffer]
 set leaf_master [$db findMaster $cts_leaf_buffer]
 set regions [lsort -integer -unique [lmap key [dict keys $groups] {lindex $key 1}]]
@@ -146,14 +158,8 @@ foreach region $regions {
       lappend sinks {*}$members
     }
   }
-  set tap [odb::dbInst_create $block $tap_master clock_tap_$region]
-  lassign [centroid $sinks] x y
-  place_at $tap $x $y
-  [$tap findITerm A] connect $core_net
-  set tap_net [odb::dbNet_create $block clock_tap_${region}_net]
-  $tap_net setSigType CLOCK
-  [$tap findITerm X] connect $tap_net
-  dict set taps $region $tap_net
+  set tap [clock_buffer $tap_master clock_tap_$region {*}[centroid $sinks] $core_net]
+  dict set taps $region [[$tap findITerm X] getNet]
 }
 
 # Each group is balanced at its gate or leaf buffer, and each SRAM clock pin
@@ -180,12 +186,8 @@ foreach key [lsort [dict keys $groups]] {
   set tap_net [dict get $taps $region]
   lassign [centroid $sinks] x y
   if {$owner eq "direct"} {
-    set leaf [odb::dbInst_create $block $leaf_master clock_leaf_$region]
-    place_at $leaf $x $y
-    [$leaf findITerm A] connect $tap_net
-    set leaf_net [odb::dbNet_create $block clock_leaf_${region}_net]
-    $leaf_net setSigType CLOCK
-    [$leaf findITerm X] connect $leaf_net
+    set leaf [clock_buffer $leaf_master clock_leaf_$region $x $y $tap_net]
+    set leaf_net [[$leaf findITerm X] getNet]
     foreach sink $sinks {
       $sink disconnect
       $sink connect $leaf_net
@@ -253,14 +255,10 @@ foreach iterm [$bus_net getITerms] {
     set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
     set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
     place_at $inst $x $y
-    set drive [odb::dbInst_create $block $leaf_master [$inst getName]_drive]
-    place_at $drive $x $y
-    set drive_net [odb::dbNet_create $block [$inst getName]_drive_net]
-    $drive_net setSigType CLOCK
+    set drive [clock_buffer $leaf_master [$inst getName]_drive $x $y $bus_net]
+    set drive_net [[$drive findITerm X] getNet]
     dict set write_drive_nets [$drive_net getName] 1
     $iterm disconnect
-    [$drive findITerm A] connect $bus_net
-    [$drive findITerm X] connect $drive_net
     $iterm connect $drive_net
     add_roots [$inst findITerm CLK] $sinks
     dict set bus_roots [$inst findITerm CLK] 1
@@ -272,13 +270,8 @@ foreach iterm [$bus_net getITerms] {
     lappend bus_direct $iterm
   }
 }
-set leaf [odb::dbInst_create $block $leaf_master clock_leaf_bus]
-lassign [centroid $bus_direct] x y
-place_at $leaf $x $y
-[$leaf findITerm A] connect $bus_net
-set leaf_net [odb::dbNet_create $block clock_leaf_bus_net]
-$leaf_net setSigType CLOCK
-[$leaf findITerm X] connect $leaf_net
+set leaf [clock_buffer $leaf_master clock_leaf_bus {*}[centroid $bus_direct] $bus_net]
+set leaf_net [[$leaf findITerm X] getNet]
 # The falling-edge capture bank of the input bus sits behind an inverter and
 # is clocked by the falling edge of the input clock pad, which the pad's
 # Liberty gives 1.1 ns (slow) to 0.45 ns (fast) more delay than the rising
@@ -334,13 +327,8 @@ foreach iterm [$div4_net getITerms] {
 if {$fall_banks != 1 || [llength $div4_sinks] == 0} {
   error "expected one inverter and some clock pins on [$div4_net getName], found $fall_banks and [llength $div4_sinks]"
 }
-set leaf [odb::dbInst_create $block $leaf_master clock_leaf_div4]
-lassign [centroid $div4_sinks] x y
-place_at $leaf $x $y
-[$leaf findITerm A] connect $div4_net
-set leaf_net [odb::dbNet_create $block clock_leaf_div4_net]
-$leaf_net setSigType CLOCK
-[$leaf findITerm X] connect $leaf_net
+set leaf [clock_buffer $leaf_master clock_leaf_div4 {*}[centroid $div4_sinks] $div4_net]
+set leaf_net [[$leaf findITerm X] getNet]
 foreach sink $div4_sinks {
   $sink disconnect
   $sink connect $leaf_net
@@ -577,14 +565,9 @@ set bus_mux_location [[$block findInst u_core.u_in_clock_mux.u_cell] getLocation
 foreach mux {u_core.u_in_clock_mux.u_cell u_core.u_div4_clock_mux.u_cell} {
   set inst [$block findInst $mux]
   set pin [$inst findITerm A1]
-  set feed [odb::dbInst_create $block [$db findMaster $cts_tap_buffer] ${mux}_test_feed]
-  place_at $feed {*}$bus_mux_location
-  set feed_net [odb::dbNet_create $block ${mux}_test_feed_net]
-  $feed_net setSigType CLOCK
+  set feed [clock_buffer [$db findMaster $cts_tap_buffer] ${mux}_test_feed {*}$bus_mux_location $root_net]
   $pin disconnect
-  [$feed findITerm A] connect $root_net
-  [$feed findITerm X] connect $feed_net
-  $pin connect $feed_net
+  $pin connect [[$feed findITerm X] getNet]
 }
 detailed_placement
 
