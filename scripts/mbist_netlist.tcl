@@ -361,9 +361,7 @@ foreach corner $corners {
 # on one tree net, and its B_BIST_CLK to B_DOUT arc was refused. In the copy
 # that is simulated, each such port after the first takes the net through a
 # zero-delay assign of its own.
-set handle [open $netlist]
-set text [read $handle]
-close $handle
+set text [read_file $netlist]
 set split_ports 0
 set pieces {}
 set position 0
@@ -387,9 +385,7 @@ foreach {range} [regexp -all -indices -inline {RM_IHPSG13_2P_\w+\s+\\?\S+\s*\([^
 }
 lappend pieces [string range $text $position end]
 set netlist_sim $out_dir/netlist_sim.v
-set handle [open $netlist_sim w]
-puts -nonewline $handle [join $pieces ""]
-close $handle
+write_file $netlist_sim [join $pieces ""]
 puts "mbist_netlist: $split_ports SRAM clock ports that share a net given a net of their own in $netlist_sim"
 
 # COMPILE AND RUN
