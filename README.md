@@ -15,6 +15,8 @@ Release 1.0 is run I: `make signoff` from a clean checkout of b3448ce with an em
 - The MBIST simulation of the final netlist failed in run I on a simulator limit (Icarus refused one SRAM's timing arc where two of its clock pins share a net). b0a8f7e mends the simulated copy, and `make mbist-netlist mbist-netlist-fails` at b0a8f7e on run I's database passes at slow and fast and names the SRAM with the stuck bit.
 - Every other own script passes with its failing case caught. `make signoff` at b3448ce therefore exits with an error, on clock_report and mbist-netlist.
 
+The commits after b3448ce add run I's records, mend the MBIST simulation (b0a8f7e), and put repeated code of the IR scripts and of the clock tree stage into one procedure each; on run I's database those two give identical results, and no later commit has been through a whole `make signoff` of its own.
+
 `signoff/pending` lists the two open items with their figures. The planned size is corrected to the first synthesis in the specification (section Size).
 
 Outline, frozen at RTL freeze from the area measured on run B's routed database: core 1,965.6 um square (3,863,583 um2), die 2,691.36 um square, 7,243,418 um2; the row and site grid gives no closer core side.
