@@ -142,7 +142,76 @@ proc violating_antenna_pins {report} {
   return $pins
 }
 
-if {$last_pass ? $electrical > 0 : ($setup < 0 || $hold < 0 || $electrical > 0 || $antennas > 0)} {
+# CLOCK TRIM
+# The clock tree stage balances on placement estimates, which the extracted
+# wires do not follow evenly: on run I's routed database the core tree's
+# earliest registers came 0.30 ns before their estimate and the bus write
+# registers 0.05 ns, and the rising edge of core_clk in shift spread over
+# 0.72 ns at slow against the specification's 0.6 ns. In the slow pass the
+# rising edge of core_clk in shift is measured at every register, latch and
+# SRAM clock pin on the extracted wires, as scripts/clock_report.tcl measures
+# it (without derates), and grouped by the cell that drives the pin. A group
+# whose earliest pin lies more than clock_trim_window before the die's latest
+# pin gets one delay cell ahead of its driver: the smallest that brings the
+# earliest pin into the window, or failing that the largest that leaves its
+# latest pin clock_trim_room before the die's latest.
+set clock_trim_window 0.45             ;# ns
+set clock_trim_room 0.05               ;# ns
+proc clock_leaves {} {
+  global block
+  sta::set_cmd_scene [sta::find_scene shift_slow]
+  set_timing_derate -early 1.0
+  set_timing_derate -late 1.0
+  set leaves {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set master_name [$master getName]
+    if {[$master getType] eq "BLOCK"} {
+      set pins {A_CLK B_CLK A_BIST_CLK B_BIST_CLK}
+    } elseif {[string match sg13g2_*df* $master_name]} {
+      set pins {CLK}
+    } elseif {[string match sg13g2_dl* $master_name] && ![string match sg13g2_dlygate* $master_name]} {
+      set pins {GATE_N GATE}
+    } else {
+      continue
+    }
+    foreach pin $pins {
+      set iterm [$inst findITerm $pin]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+      sta::redirect_string_begin
+      sta::report_arrival -scene shift_slow -digits 4 [get_pins [string map {\\ {}} [$inst getName]]/$pin]
+      set text [sta::redirect_string_end]
+      if {![regexp -line {^\(core_clk \^\) r (\S+):(\S+) f} $text -> early late] || ![string is double -strict $late]} continue
+      set driver [[[$iterm getNet] getFirstOutput] getInst]
+      set name [$driver getName]
+      if {[dict exists $leaves $name]} {
+        lassign [dict get $leaves $name] leaf_early leaf_late
+        set early [expr {min($leaf_early, $early)}]
+        set late [expr {max($leaf_late, $late)}]
+      }
+      dict set leaves $name [list $early $late]
+    }
+  }
+  # The derates and clocks of shift come back from its constraints.
+  read_sdc -mode shift flow/sdc/shift.sdc
+  set_propagated_clock [all_clocks]
+  return $leaves
+}
+set trim_leaves {}
+set clock_trim 0
+if {!$last_pass && $corner eq "slow"} {
+  set trim_leaves [clock_leaves]
+  if {[dict size $trim_leaves] == 0} {
+    error "no clock pin of core_clk found in shift for the clock trim"
+  }
+  set trim_latest [tcl::mathfunc::max {*}[lmap {name values} $trim_leaves {lindex $values 1}]]
+  set trim_earliest [tcl::mathfunc::min {*}[lmap {name values} $trim_leaves {lindex $values 0}]]
+  set clock_trim [expr {$trim_latest - $trim_earliest > $clock_trim_window}]
+  puts [format "shift clock at slow: %d leaf groups, pins %.3f to %.3f ns, window %.2f ns" \
+    [dict size $trim_leaves] $trim_earliest $trim_latest $clock_trim_window]
+}
+
+if {$last_pass ? $electrical > 0 : ($setup < 0 || $hold < 0 || $electrical > 0 || $antennas > 0 || $clock_trim)} {
   # A metal and placement ECO: repair on the extracted parasitics, then route
   # again only the nets whose pins were added, resized or moved.
   set before {}
@@ -190,6 +259,47 @@ if {$last_pass ? $electrical > 0 : ($setup < 0 || $hold < 0 || $electrical > 0 |
       puts "[$driver getName]: $master to $bigger for $inst_name/$pin"
     }
   } else {
+    if {$clock_trim} {
+      set floor [expr {$trim_latest - $clock_trim_window}]
+      set delayed 0
+      dict for {name values} $trim_leaves {
+        lassign $values leaf_early leaf_late
+        if {$leaf_early >= $floor} continue
+        set driver [$block findInst $name]
+        set input ""
+        foreach pin {A CLK} {
+          if {[$driver findITerm $pin] ne "NULL"} {
+            set input $pin
+            break
+          }
+        }
+        if {$input eq ""} {
+          puts [format "%s: earliest pin %.3f ns, driver [[$driver getMaster] getName] has no clock input to delay" $name $leaf_early]
+          continue
+        }
+        set need [expr {$floor - $leaf_early}]
+        set room [expr {$trim_latest - $clock_trim_room - $leaf_late}]
+        set chosen ""
+        foreach {delay cell} [lreverse $cts_delay_cells] {
+          if {$delay > $room} break
+          set chosen [list $delay $cell]
+          if {$delay >= $need} break
+        }
+        if {$chosen eq ""} {
+          puts [format "%s: pins %.3f to %.3f ns, no delay cell fits in %.3f ns" $name $leaf_early $leaf_late $room]
+          continue
+        }
+        lassign $chosen delay cell
+        lassign [$driver getLocation] x y
+        insert_buffer -buffer_cell $cell -load_pins [get_pins [string map {\\ {}} $name]/$input] \
+          -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+          -buffer_name eco_clock_trim_$delayed -net_name eco_clock_trim_${delayed}_net
+        [[$driver findITerm $input] getNet] setSigType CLOCK
+        puts [format "%s: pins %.3f to %.3f ns, %s (%.2f ns) ahead of its %s pin" $name $leaf_early $leaf_late $cell $delay $input]
+        incr delayed
+      }
+      puts [format "clock trim: %d delay cells ahead of leaf groups starting before %.3f ns" $delayed $floor]
+    }
     if {$corner eq "slow"} {
       repair_test_controls
       repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
