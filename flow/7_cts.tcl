@@ -115,31 +115,71 @@ foreach iterm [$core_net getITerms] {
 }
 
 # A group too small for its own gate or leaf buffer joins the nearest group
-# of the same gate.
-set merged 1
-while {$merged} {
-  set merged 0
-  foreach key [dict keys $groups] {
-    set sinks [dict get $groups $key]
-    if {[llength $sinks] >= $cts_min_group} continue
-    lassign [centroid $sinks] x y
-    set best ""
-    set best_distance 0
-    foreach other [dict keys $groups] {
-      if {$other eq $key || [lindex $other 0] ne [lindex $key 0]} continue
-      lassign [centroid [dict get $groups $other]] other_x other_y
-      set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
-      if {$best eq "" || $distance < $best_distance} {
-        set best $other
-        set best_distance $distance
+# of the same gate. Groups are a dict keyed by {owner region}.
+proc merge_small_groups {groups} {
+  global cts_min_group
+  set merged 1
+  while {$merged} {
+    set merged 0
+    foreach key [dict keys $groups] {
+      set sinks [dict get $groups $key]
+      if {[llength $sinks] >= $cts_min_group} continue
+      lassign [centroid $sinks] x y
+      set best ""
+      set best_distance 0
+      foreach other [dict keys $groups] {
+        if {$other eq $key || [lindex $other 0] ne [lindex $key 0]} continue
+        lassign [centroid [dict get $groups $other]] other_x other_y
+        set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+          set best $other
+          set best_distance $distance
+        }
       }
+      if {$best eq ""} continue
+      dict set groups $best [concat [dict get $groups $best] $sinks]
+      dict unset groups $key
+      set merged 1
+      break
     }
-    if {$best eq ""} continue
-    dict set groups $best [concat [dict get $groups $best] $sinks]
-    dict unset groups $key
-    set merged 1
-    break
   }
+  return $groups
+}
+set groups [merge_small_groups $groups]
+
+# A clock gate keeps its name in the region of its largest group (the first
+# in sorted order among equals) and is copied into the others, with the same
+# enable and test enable; the copy takes the group's sinks on a net of its
+# own. Returns the gate or its copy.
+proc gate_for_group {groups key} {
+  global block
+  lassign $key owner region
+  set gate [$block findInst $owner]
+  set largest [lindex [lsort [lmap other [dict keys $groups] {
+    if {[lindex $other 0] ne $owner} continue
+    set other
+  }]] 0]
+  foreach other [dict keys $groups] {
+    if {[lindex $other 0] eq $owner && [llength [dict get $groups $other]] > [llength [dict get $groups $largest]]} {
+      set largest $other
+    }
+  }
+  if {[lindex $largest 1] == $region} {
+    return $gate
+  }
+  set gate_net [[$gate findITerm GCLK] getNet]
+  set copy [odb::dbInst_create $block [$gate getMaster] ${owner}_$region]
+  foreach pin {GATE SCE} {
+    [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+  }
+  set copy_net [odb::dbNet_create $block [$gate_net getName]_$region]
+  $copy_net setSigType CLOCK
+  [$copy findITerm GCLK] connect $copy_net
+  foreach sink [dict get $groups $key] {
+    $sink disconnect
+    $sink connect $copy_net
+  }
+  return $copy
 }
 
 # TAPS
@@ -179,7 +219,6 @@ proc add_roots {root sinks} {
     lappend roots $root $flops
   }
 }
-set first_copy {}
 foreach key [lsort [dict keys $groups]] {
   lassign $key owner region
   set sinks [dict get $groups $key]
@@ -195,81 +234,69 @@ foreach key [lsort [dict keys $groups]] {
     add_roots [$leaf findITerm A] $sinks
     continue
   }
-  # The gate keeps its name in the region of its largest group and is copied
-  # into the others, with the same enable and test enable.
-  set gate [$block findInst $owner]
-  set gate_net [[$gate findITerm GCLK] getNet]
-  if {![dict exists $first_copy $owner]} {
-    set largest $key
-    foreach other [dict keys $groups] {
-      if {[lindex $other 0] eq $owner && [llength [dict get $groups $other]] > [llength [dict get $groups $largest]]} {
-        set largest $other
-      }
-    }
-    dict set first_copy $owner [lindex $largest 1]
-  }
-  if {[dict get $first_copy $owner] == $region} {
-    set copy $gate
-    set copy_net $gate_net
-    [$gate findITerm CLK] disconnect
-  } else {
-    set copy [odb::dbInst_create $block [$gate getMaster] ${owner}_$region]
-    foreach pin {GATE SCE} {
-      [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
-    }
-    set copy_net [odb::dbNet_create $block [$gate_net getName]_$region]
-    $copy_net setSigType CLOCK
-    [$copy findITerm GCLK] connect $copy_net
-    foreach sink $sinks {
-      $sink disconnect
-      $sink connect $copy_net
-    }
+  set copy [gate_for_group $groups $key]
+  set clock_pin [$copy findITerm CLK]
+  if {[$clock_pin getNet] ne "NULL"} {
+    $clock_pin disconnect
   }
   place_at $copy $x $y
-  [$copy findITerm CLK] connect $tap_net
-  add_roots [$copy findITerm CLK] $sinks
+  $clock_pin connect $tap_net
+  add_roots $clock_pin $sinks
 }
 # BUS TREE
 # In test_mode the bus tree hangs on core_clk through its clock mux. Its
-# write gates keep their places and its ungated sinks get one leaf buffer, so
-# that both can be brought to the core tree's latency in shift.
+# write gates are copied into the tap regions of their sinks, each gate and
+# copy with a drive buffer of its own on the bus clock, and its ungated sinks
+# get one leaf buffer, so that all can be brought to the core tree's latency
+# in shift.
 set bus_net [[[$block findInst u_core.u_in_clock_mux.u_cell] findITerm X] getNet]
 set bus_direct {}
 set bus_roots {}
 set write_gates {}
 set write_drive_nets {}
+# Each write gate is copied into every tap region that holds enough of its
+# sinks, as the core gates are. In run I one leaf of deskew 1's write gate
+# reached four registers 514 um from the rest, behind a long-leaf split, and
+# they were the latest sinks of the die in shift (3.04 ns at slow).
+set write_groups {}
 foreach iterm [$bus_net getITerms] {
   if {[$iterm isOutputSignal]} continue
   set inst [$iterm getInst]
   if {[string match sg13g2_*lgcp* [[$inst getMaster] getName]]} {
-    set sinks [lmap sink [[[$inst findITerm GCLK] getNet] getITerms] {
-      if {[$sink isOutputSignal]} continue
-      set sink
-    }]
-    # The write gates lie far apart in their quadrants, so each gets a buffer
-    # of its own beside it, which keeps the edge at its clock pin sharp. The
-    # tree builder moves a clock gate to the centre of its sinks' bounding
-    # box, so the gate is put there first and its buffer beside it.
-    set xs [lmap sink $sinks {lindex [$sink getAvgXY] 1}]
-    set ys [lmap sink $sinks {lindex [$sink getAvgXY] 2}]
-    set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
-    set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
-    place_at $inst $x $y
-    set drive [clock_buffer $leaf_master [$inst getName]_drive $x $y $bus_net]
-    set drive_net [[$drive findITerm X] getNet]
-    dict set write_drive_nets [$drive_net getName] 1
     $iterm disconnect
-    $iterm connect $drive_net
-    add_roots [$inst findITerm CLK] $sinks
-    dict set bus_roots [$inst findITerm CLK] 1
-    lappend write_gates $inst
-    foreach sink $sinks {
-      dict set bus_roots $sink 1
+    foreach sink [[[$inst findITerm GCLK] getNet] getITerms] {
+      if {[$sink isOutputSignal]} continue
+      dict lappend write_groups [list [$inst getName] [region_of $sink]] $sink
     }
   } else {
     lappend bus_direct $iterm
   }
 }
+set write_groups [merge_small_groups $write_groups]
+foreach key [lsort [dict keys $write_groups]] {
+  set sinks [dict get $write_groups $key]
+  set inst [gate_for_group $write_groups $key]
+  # The write gates lie far apart in their quadrants, so each gets a buffer
+  # of its own beside it, which keeps the edge at its clock pin sharp. The
+  # tree builder moves a clock gate to the centre of its sinks' bounding
+  # box, so the gate is put there first and its buffer beside it.
+  set xs [lmap sink $sinks {lindex [$sink getAvgXY] 1}]
+  set ys [lmap sink $sinks {lindex [$sink getAvgXY] 2}]
+  set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+  set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+  place_at $inst $x $y
+  set drive [clock_buffer $leaf_master [$inst getName]_drive $x $y $bus_net]
+  set drive_net [[$drive findITerm X] getNet]
+  dict set write_drive_nets [$drive_net getName] 1
+  [$inst findITerm CLK] connect $drive_net
+  add_roots [$inst findITerm CLK] $sinks
+  dict set bus_roots [$inst findITerm CLK] 1
+  lappend write_gates $inst
+  foreach sink $sinks {
+    dict set bus_roots $sink 1
+  }
+}
+puts "[llength $write_gates] bus write gates and copies over [dict size $write_groups] groups"
 set leaf [clock_buffer $leaf_master clock_leaf_bus {*}[centroid $bus_direct] $bus_net]
 set leaf_net [[$leaf findITerm X] getNet]
 # The falling-edge capture bank of the input bus sits behind an inverter and
