@@ -215,10 +215,20 @@ foreach mode $modes {
   set scene [sta::find_scene ${mode}_$corner]
   set text [capture {report_check_types -scenes $scene -max_slew -max_capacitance -max_fanout -no_line_splits -digits 3}]
   foreach {kind title} {slew "max slew" capacitance "max capacitance" fanout "max fanout"} {
-    if {![regexp "$title\\s*\\n\\s*\\nPin\[^\\n\]*\\n-+\\n(\[^\\n\]+)" $text -> line] ||
-        ![regexp {^(\S+)\s+(\S+)\s+(\S+)\s+(\S+) \((MET|VIOLATED)\)} [string trim $line] -> pin limit value slack verdict]} {
+    if {![regexp "$title\\s*\\n\\s*\\nPin\[^\\n\]*\\n-+\\n(\[^\\n\]+)" $text -> line]} {
       lappend problems "$mode $kind: no worst item in the report"
       continue
+    }
+    # OpenSTA leaves the slack column empty on a fanout over its limit (run J:
+    # "clock_tap_6/X 8 9 (VIOLATED)"); the slack is then the limit less the
+    # fanout.
+    set fields [string trim $line]
+    if {![regexp {^(\S+)\s+(\S+)\s+(\S+)\s+(\S+) \((MET|VIOLATED)\)$} $fields -> pin limit value slack verdict]} {
+      if {$kind ne "fanout" || ![regexp {^(\S+)\s+(\d+)\s+(\d+)\s+\((VIOLATED)\)$} $fields -> pin limit value verdict]} {
+        lappend problems "$mode $kind: worst item not understood: $fields"
+        continue
+      }
+      set slack [expr {$limit - $value}]
     }
     puts $report [format "%-6s %-12s %s value %s limit %s slack %s %s" $mode $kind $pin $value $limit $slack $verdict]
     puts $figures "electrical $kind $mode $corner $value $limit $slack $verdict $pin"
