@@ -146,3 +146,33 @@ One row per flow run that decided something. Setup figures are at the slow corne
      - 0 (every rule passes)
      - 955,227 (55.92% with SRAMs)
      - closure-run.rst
+   * - T1
+     - 45f5873 (ECO and later on run I's routed database)
+     - final database and extraction; clock report
+     - flow +0.173 (shift; func +0.340)
+     - 0
+     - +0.041 (flow, fast)
+     - 0
+     - not checked
+     - not measured
+     - shift-clock-tree.rst
+   * - T2
+     - 78f3a22 (clock tree and later on run I's placement)
+     - final database, extraction and GDS; clock report; strict antenna deck
+     - flow +0.205 (shift; func +0.580)
+     - 0
+     - +0.077 (flow, fast)
+     - 0
+     - not checked by sign-off; strict antenna deck: 3 gates at 200.3 to 205.6
+     - 955,118
+     - shift-clock-tree.rst
+   * - J
+     - 78f3a22, clean checkout and empty ``build/``; release 1.0
+     - GDS with seal ring and fill; whole sign-off run, recorded in ``signoff.csv``; every own script, views, pin list, reports
+     - sign-off +0.205 (shift; func +0.580)
+     - 0
+     - +0.077 (sign-off)
+     - 0
+     - 0 (every rule passes)
+     - 955,118 (55.91% with SRAMs)
+     - release-run.rst

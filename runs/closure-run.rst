@@ -155,3 +155,5 @@ What failed or was not checked
 - clock_report in ``shift`` at slow (0.719 ns), listed in signoff/pending. The clock tree stage read 0.460 ns with placement estimates; the extracted tree put the 23 scheduler registers of tap 12 0.28 ns earlier and left deskew 1's far write registers where they were. A clock trim in the ECO's slow session was tried on run I's routed database outside the committed flow: it hung the two late split buffers one level up and put a delay cell ahead of each leaf that started before 2.38 ns. The spread fell to 0.616 ns (earliest 2.369 ns, latest 3.013 ns), still over the limit, because the split buffers' long input wire took back what the removed stage had saved. The next attempt is a copy of the write gate beside its far registers, fed from the bus trunk, as the core gates are copied per region.
 - mbist_netlist as run in run I (above); its mended script was run on run I's database, not in a second clean run.
 - The strict antenna deck of the sign-off notes was not run on run I.
+
+The write gate copy and a clock trim in the ECO went into run J, whose clock report passes in every mode (runs/release-run.rst).

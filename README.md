@@ -4,39 +4,38 @@ Konya-DFE is a four-antenna ATSC 8-VSB diversity decision-feedback equalizer on 
 
 <img src="runs/routed.png" width="360" alt="routed die">
 
-The picture is the routed die of run I (runs/closure-run.rst): SRAM rows along the north and south core edges and on the horizontal centre line, the spine between them, pads on all four sides.
+The picture is the routed die of run J (runs/release-run.rst): SRAM rows along the north and south core edges and on the horizontal centre line, the spine between them, pads on all four sides.
 
 ## Status
 
-Release 1.0 is run I: `make signoff` from a clean checkout of b3448ce with an empty `build/`, which rebuilt every stage to the GDS with the committed scripts and ran the whole `signoff run` and every own script (2 h 25 min at eight threads). The design is **not signed off**.
+Release 1.0 is run J: `make signoff` from a clean checkout of 78f3a22 with an empty `build/`, which rebuilt every stage to the GDS with the committed scripts and ran the whole `signoff run` and every own script (2 h 37 min at eight threads). The design is **not signed off**: only SIGNOFF PASS signs off, and the command ended SIGNOFF OPEN on one tool item.
 
-- The sign-off command ended SIGNOFF OPEN: 28 checks passed and the routing check's top_layer item is the only open sign-off item. The top_layer item is a tool item: it counts the signal ports on the kit's TopMetal2 bond pads. `scripts/check_floorplan.tcl` (routing_layers) stands in for it, finds no signal wire above Metal5 on run I, and fails on a wire put on TopMetal1.
-- The project's clock report fails in `shift` at the slow corner: the rising edge of `core_clk` spreads over 0.719 ns against 0.6 ns (run H: 1.165 ns). Typical and fast pass in `shift`, and `func` and `mbist` pass at every corner. The latest sinks are deskew 1's write registers behind long-leaf split buffers, the earliest one tap's scheduler registers.
-- The MBIST simulation of the final netlist failed in run I on a simulator limit (Icarus refused one SRAM's timing arc where two of its clock pins share a net). b0a8f7e mends the simulated copy, and `make mbist-netlist mbist-netlist-fails` at b0a8f7e on run I's database passes at slow and fast and names the SRAM with the stuck bit.
-- Every other own script passes with its failing case caught. `make signoff` at b3448ce therefore exits with an error, on clock_report and mbist-netlist.
+- The sign-off command ended SIGNOFF OPEN: 28 checks passed, and the routing check's top_layer item is the only open sign-off item. It is a tool item: it counts the signal ports on the kit's TopMetal2 bond pads. `scripts/check_floorplan.tcl` (routing_layers) stands in for it. It finds no signal wire above Metal5 on run J, and it fails on a wire put on TopMetal1.
+- The project's clock report passes in every mode at every corner. In `shift` at slow the rising edge of `core_clk` spreads over 0.393 ns (run I: 0.719 ns), after two changes: the bus write gates are copied per tap region, and the ECO trims the clock on the extracted wires (runs/shift-clock-tree.rst).
+- Every other own script passes, and each caught its failing case, except the timing report. In run J it failed on a line it could not read: OpenSTA's worst fanout item, clock_tap_6/X with 9 loads against Liberty's 8, printed without a slack figure. Three of those loads are antenna diodes from the global route stage. Sign-off's electrical check counts the six logic loads and passes. a84be9a, after the release commit, reads that line. `make timing-summary` with it on run J's database completes and lists the item as over its limit, and runs/closure-timing.txt is that report. `make signoff` at 78f3a22 therefore exits with an error, on the timing report alone.
 
-The commits after b3448ce add run I's records, mend the MBIST simulation (b0a8f7e), and put repeated code of the IR scripts and of the clock tree stage into one procedure each; on run I's database those two give identical results, and no later commit has been through a whole `make signoff` of its own.
+The commits after 78f3a22 are the timing report's line reading (a84be9a) and run J's records. No later commit has been through a whole `make signoff` of its own.
 
-`signoff/pending` lists the two open items with their figures. The planned size is corrected to the first synthesis in the specification (section Size).
+`signoff/pending` lists the open tool item. The planned size is corrected to the first synthesis in the specification (section Size).
 
 Outline, frozen at RTL freeze from the area measured on run B's routed database: core 1,965.6 um square (3,863,583 um2), die 2,691.36 um square, 7,243,418 um2; the row and site grid gives no closer core side.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| throughput | 11.0 core cycles per symbol or fewer | 11.0 | bench `+test=workload`, I, b3448ce |
-| size | about 32,000 cells (estimate); planned about 41,000 at `FFE_TAPS = 16` | 41,026 cells at synthesis (sign-off count), 54,085 in the final netlist with the clock tree, repair, scan lockups and antenna cells | I, b3448ce |
-| setup, slow corner, 5% OCV, 250 ps | 0 ns or better in every mode | +0.172 ns (sign-off, shift; func and mbist +0.244 ns) | I, b3448ce |
-| hold, slow and fast | 0 ns or better | +0.090 ns (sign-off, every mode and corner) | I, b3448ce |
-| core utilization | 56% | 55.92% (standard cells and SRAMs over the core, fill cells left out) | I, b3448ce |
-| die area | 7,243,419 um2 or less (goal) | 7,243,418 um2 (2,691.36 um square) | I, b3448ce |
-| clock insertion from the pad | 3.5 ns or less | 2.81 ns at slow in `func` and `mbist`, 3.04 ns in `shift` | I, b3448ce |
-| clock skew | 0.6 ns or less | 0.485 ns at slow in `func` and `mbist`; in `shift` 0.719 ns at slow (miss), 0.506 ns at typical, 0.359 ns at fast | I, b3448ce |
-| static IR drop, 1.25 x virus power | 24 mV per rail | VDD 6.18 mV, VSS 5.64 mV (own script, 12 core pads as the only sources); sign-off ir passes at 4.10 mV (VDD) and 3.93 mV (VSS) at the virus power | I, b3448ce |
-| virus draws the most core power | virus above every other run | virus 85.80 mW, workload 76.17 mW, MBIST 28.44 mW (final netlist, typical, extracted wires) | I, b3448ce |
-| routing layers | signals on Metal1 to Metal5 | every routed signal wire on Metal2 to Metal5 (floorplan check); sign-off's top_layer counts the bond-pad ports on TopMetal2 (tool item, open) | I, b3448ce |
-| DRC and LVS | clean, no waiver | DRC passes every rule of the deck and density (863 rules) on the GDS with seal ring and fill; LVS passes | I, b3448ce |
-| mutants | 26 of 30, and 14 of 20 in control | 96.7% and 95%; survivors 26 and 99 change no port (runs/third-full-pass.rst), and the port B rule that 99 breaks is proved on the deskew read side by `make formal`, which fails on 99's change | I, b3448ce |
-| coverage | 90% lines and branches | 100% lines, 99.6% branches | I, b3448ce |
+| throughput | 11.0 core cycles per symbol or fewer | 11.0 | bench `+test=workload`, J, 78f3a22 |
+| size | about 32,000 cells (estimate); planned about 41,000 at `FFE_TAPS = 16` | 41,026 cells at synthesis (sign-off count), 54,099 in the final netlist with the clock tree, repair, scan lockups and antenna cells | J, 78f3a22 |
+| setup, slow corner, 5% OCV, 250 ps | 0 ns or better in every mode | +0.205 ns (sign-off, shift; func and mbist +0.580 ns) | J, 78f3a22 |
+| hold, slow and fast | 0 ns or better | +0.077 ns (sign-off, every mode and corner) | J, 78f3a22 |
+| core utilization | 56% | 55.91% (standard cells and SRAMs over the core, fill cells left out) | J, 78f3a22 |
+| die area | 7,243,419 um2 or less (goal) | 7,243,418 um2 (2,691.36 um square) | J, 78f3a22 |
+| clock insertion from the pad | 3.5 ns or less | 2.75 ns at slow in `func` and `mbist`, 3.04 ns in `shift` (the falling-edge bank) | J, 78f3a22 |
+| clock skew | 0.6 ns or less | at slow 0.371 ns in `func` and `mbist`, 0.393 ns in `shift`; at typical 0.233 and 0.249 ns, at fast 0.158 and 0.162 ns | J, 78f3a22 |
+| static IR drop, 1.25 x virus power | 24 mV per rail | VDD 7.52 mV, VSS 6.11 mV (own script, 12 core pads as the only sources); sign-off ir passes at 4.14 mV (VDD) and 4.07 mV (VSS) at the virus power | J, 78f3a22 |
+| virus draws the most core power | virus above every other run | virus 85.92 mW, workload 76.29 mW, MBIST 28.51 mW (final netlist, typical, extracted wires) | J, 78f3a22 |
+| routing layers | signals on Metal1 to Metal5 | every routed signal wire on Metal2 to Metal5 (floorplan check); sign-off's top_layer counts the bond-pad ports on TopMetal2 (tool item, open) | J, 78f3a22 |
+| DRC and LVS | clean, no waiver | DRC passes every rule of the deck and density on the GDS with seal ring and fill; LVS passes | J, 78f3a22 |
+| mutants | 26 of 30, and 14 of 20 in control | 96.7% and 95%; survivors 26 and 99 change no port (runs/third-full-pass.rst), and the port B rule that 99 breaks is proved on the deskew read side by `make formal`, which fails on 99's change | J, 78f3a22 |
+| coverage | 90% lines and branches | 100% lines, 99.6% branches | J, 78f3a22 |
 
 ## Hand-off
 
@@ -44,8 +43,8 @@ Outline, frozen at RTL freeze from the area measured on run B's routed database:
 |---|---|
 | GDS with seal ring and fill, LEF abstract, Liberty at slow, typical and fast in `func`, netlists with and without physical cells, SPEF per corner, SDC per mode | `make views` into `build/views` (doc/views.rst); none is committed |
 | pin list | doc/pin_list.rst, generated by scripts/pin_list.tcl and held to the interface specification by `make pin-list` |
-| timing report | `make timing-summary` into `build/reports`; run I's summary is runs/closure-timing.txt |
-| virus IR report | `make ir-report` into `build/reports/ir`; run I's report is runs/closure-ir.txt, with the voltage maps runs/ir_VDD.png and runs/ir_VSS.png |
+| timing report | `make timing-summary` into `build/reports`; run J's summary is runs/closure-timing.txt |
+| virus IR report | `make ir-report` into `build/reports/ir`; run J's report is runs/closure-ir.txt, with the voltage maps runs/ir_VDD.png and runs/ir_VSS.png |
 | MBIST on the final netlist | `make mbist-netlist`, March C- through the TAP at slow and fast with delays from the final database |
 | integration notes | doc/integration.rst |
 
