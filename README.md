@@ -16,7 +16,7 @@ Release 1.0 is run J: `make signoff` from a clean checkout of 78f3a22 with an em
 
 The commits after 78f3a22 are the timing report's line reading (a84be9a) and run J's records. No later commit has been through a whole `make signoff` of its own.
 
-`signoff/pending` lists the open tool item. The planned size is corrected to the first synthesis in the specification (section Size).
+`signoff/pending` lists the open tool item and the fanout of clock_tap_6's net by Liberty's count (9 against 8, three of them antenna diodes), which the flow's own timing report shows over its limit and sign-off passes. The planned size is corrected to the first synthesis in the specification (section Size).
 
 Outline, frozen at RTL freeze from the area measured on run B's routed database: core 1,965.6 um square (3,863,583 um2), die 2,691.36 um square, 7,243,418 um2; the row and site grid gives no closer core side.
 
