@@ -150,47 +150,34 @@ proc violating_antenna_pins {report} {
 # 0.72 ns at slow against the specification's 0.6 ns. In the slow pass the
 # rising edge of core_clk in shift is measured at every register, latch and
 # SRAM clock pin on the extracted wires, as scripts/clock_report.tcl measures
-# it (without derates), and grouped by the cell that drives the pin. A group
+# it with the same procedures (without derates), and grouped by the cell that drives the pin. A group
 # whose earliest pin lies more than clock_trim_window before the die's latest
 # pin gets one delay cell ahead of its driver: the smallest that brings the
 # earliest pin into the window, or failing that the largest that leaves its
 # latest pin clock_trim_room before the die's latest.
 set clock_trim_window 0.45             ;# ns
 set clock_trim_room 0.05               ;# ns
+source flow/clock_pins.tcl
 proc clock_leaves {} {
   global block
   sta::set_cmd_scene [sta::find_scene shift_slow]
   set_timing_derate -early 1.0
   set_timing_derate -late 1.0
   set leaves {}
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    set master_name [$master getName]
-    if {[$master getType] eq "BLOCK"} {
-      set pins {A_CLK B_CLK A_BIST_CLK B_BIST_CLK}
-    } elseif {[string match sg13g2_*df* $master_name]} {
-      set pins {CLK}
-    } elseif {[string match sg13g2_dl* $master_name] && ![string match sg13g2_dlygate* $master_name]} {
-      set pins {GATE_N GATE}
-    } else {
-      continue
+  foreach entry [clock_sink_pins $block] {
+    lassign $entry inst pin kind
+    set iterm [$inst findITerm $pin]
+    if {$kind eq "gate" || [$iterm getNet] eq "NULL"} continue
+    lassign [core_arrival [clock_sink_timing_pin $inst $pin] shift_slow] edge early late
+    if {$edge ne "rise"} continue
+    set driver [[[$iterm getNet] getFirstOutput] getInst]
+    set name [$driver getName]
+    if {[dict exists $leaves $name]} {
+      lassign [dict get $leaves $name] leaf_early leaf_late
+      set early [expr {min($leaf_early, $early)}]
+      set late [expr {max($leaf_late, $late)}]
     }
-    foreach pin $pins {
-      set iterm [$inst findITerm $pin]
-      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
-      sta::redirect_string_begin
-      sta::report_arrival -scene shift_slow -digits 4 [get_pins [string map {\\ {}} [$inst getName]]/$pin]
-      set text [sta::redirect_string_end]
-      if {![regexp -line {^\(core_clk \^\) r (\S+):(\S+) f} $text -> early late] || ![string is double -strict $late]} continue
-      set driver [[[$iterm getNet] getFirstOutput] getInst]
-      set name [$driver getName]
-      if {[dict exists $leaves $name]} {
-        lassign [dict get $leaves $name] leaf_early leaf_late
-        set early [expr {min($leaf_early, $early)}]
-        set late [expr {max($leaf_late, $late)}]
-      }
-      dict set leaves $name [list $early $late]
-    }
+    dict set leaves $name [list $early $late]
   }
   # The derates and clocks of shift come back from its constraints.
   read_sdc -mode shift flow/sdc/shift.sdc

@@ -165,7 +165,7 @@ $(ROUTE_DB): $(FLOW_STAMPS)/route.md5
 
 # ECO
 $(FLOW_STAMPS)/eco.md5: FORCE $(ROUTE_DB)
-	$(call stamp,flow/10_eco.tcl flow/extract.tcl flow/test_controls.tcl $(FLOW_SETTINGS) $(SDC_FILES) $(ROUTE_DB))
+	$(call stamp,flow/10_eco.tcl flow/clock_pins.tcl flow/extract.tcl flow/test_controls.tcl $(FLOW_SETTINGS) $(SDC_FILES) $(ROUTE_DB))
 
 $(ECO_DB): $(FLOW_STAMPS)/eco.md5
 	$(call extract_corner,$(ROUTE_DB),9,slow)
