@@ -14,7 +14,7 @@ Release 1.0 is run J: `make signoff` from a clean checkout of 78f3a22 with an em
 - The project's clock report passes in every mode at every corner. In `shift` at slow the rising edge of `core_clk` spreads over 0.393 ns (run I: 0.719 ns), after two changes: the bus write gates are copied per tap region, and the ECO trims the clock on the extracted wires (runs/shift-clock-tree.rst).
 - Every other own script passes, and each caught its failing case, except the timing report. In run J it failed on a line it could not read: OpenSTA's worst fanout item, clock_tap_6/X with 9 loads against Liberty's 8, printed without a slack figure. Three of those loads are antenna diodes from the global route stage. Sign-off's electrical check counts the six logic loads and passes. a84be9a, after the release commit, reads that line. `make timing-summary` with it on run J's database completes and lists the item as over its limit, and runs/closure-timing.txt is that report. `make signoff` at 78f3a22 therefore exits with an error, on the timing report alone.
 
-The commits after 78f3a22 are the timing report's line reading (a84be9a), run J's records, and one procedure file (flow/clock_pins.tcl) that the clock report and the ECO's clock trim now share; on run J's databases it gives identical clock reports at every corner, the same failing case, and an identical ECO slow-pass database. No later commit has been through a whole `make signoff` of its own.
+The commits after 78f3a22 are the timing report's line reading (a84be9a), run J's records, and one procedure file (flow/clock_pins.tcl) that the clock report and the ECO's clock trim now share; on run J's databases it gives identical clock reports at every corner, the same failing case, and, rerun from run J's routed database, an ECO stage whose 10_eco.odb is identical to run J's byte for byte. No later commit has been through a whole `make signoff` of its own.
 
 `signoff/pending` lists the open tool item and the fanout of clock_tap_6's net by Liberty's count (9 against 8, three of them antenna diodes), which the flow's own timing report shows over its limit and sign-off passes. The planned size is corrected to the first synthesis in the specification (section Size).
 
