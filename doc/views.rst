@@ -46,7 +46,7 @@ Notes
 - The ``func`` constraints use ``set_input_transition`` and no ``set_driving_cell``, so the models are written from ``flow/sdc/func.sdc`` itself.
 - Each parasitics file leaves 851 drivers unannotated. These are nets without wires: the port nets, which are joined to their pads at the bond pad, and unused outputs such as the clock tree's dummy loads and the SRAMs' unread A ports.
 
-Read-back on run J
+Read-back on run K
 ------------------
 
 .. list-table::

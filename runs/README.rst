@@ -176,3 +176,13 @@ One row per flow run that decided something. Setup figures are at the slow corne
      - 0 (every rule passes)
      - 955,118 (55.91% with SRAMs)
      - release-run.rst
+   * - K
+     - 4a79dcd, clean checkout and empty ``build/``; release 1.1
+     - GDS with seal ring and fill; whole sign-off run, recorded in ``signoff.csv``; every own script, views, pin list, reports; every own script passes
+     - sign-off +0.205 (shift; func +0.580)
+     - 0
+     - +0.077 (sign-off)
+     - 0
+     - 0 (every rule passes)
+     - 955,118 (55.91% with SRAMs)
+     - rebuild-run.rst
