@@ -186,3 +186,13 @@ One row per flow run that decided something. Setup figures are at the slow corne
      - 0 (every rule passes)
      - 955,118 (55.91% with SRAMs)
      - rebuild-run.rst
+   * - U
+     - 4a79dcd with the delay cells beside their drivers (uncommitted; clock tree and global route on run K's placement)
+     - global route; stopped
+     - flow +0.06 (after the global route stage's repair)
+     - 0
+     - -0.17 (flow)
+     - 0
+     - not routed
+     - not measured
+     - rebuild-run.rst

@@ -63,3 +63,29 @@ What failed or was not checked
 
   A fix belongs in the clock tree stage. One option places a delay cell near its driver when the root is far. Another keeps a diode's room under the fanout limit on nets that feed delay cells. Either changes the clock tree, so it needs a clean run to prove. Neither was made here.
 - The strict antenna deck of the sign-off notes was not run again: run K's GDS has the same shapes as run J's, on which it was run through trial T2.
+
+Trial U: delay cells beside the driver
+--------------------------------------
+
+Trial U tested the first option on run K's placement. It made ``flow/7_cts.tcl`` place each balancing delay cell beside the driver of its root pin's net, in place of at the root pin. That is one line, ``set box [[[$root getNet] getFirstOutput] getBBox]`` for ``set box [$root getBBox]``. It ran the clock tree stage and global route at eight threads in a build of its own, then was stopped. The change was not committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run K
+     - trial U
+   * - balancing: delay cells, sinks at the end (shift, slow, placement estimate)
+     - 164; 2.408 to 3.184 ns
+     - 139; 2.478 to 3.518 ns
+   * - first balancing round: latest sink before, after (ns)
+     - 2.978, 2.967
+     - 2.978, 3.182
+   * - clock nets over 8 pins after global route's antenna repair
+     - 1 (``clock_tap_6``'s, 9)
+     - 0 (most pins on a clock net: 7)
+   * - slack after the global route stage's repair (setup, hold, ns)
+     - +0.05, +0.11
+     - +0.06, -0.17
+
+The diodes left the tap nets. But a delay cell that drives the long wire is slower than the count that the balancing gives it: the first round took the latest group past its target by 0.204 ns. The latest sink then stood at 3.518 ns by the estimate, over the 3.5 ns insertion limit, and hold after global route fell to -0.17 ns. So the option is rejected in this form. A workable version would count each delay cell at its delay on the wire it drives, before the cell is kept.
