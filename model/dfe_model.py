@@ -30,11 +30,20 @@ def saturate(value, bits):
     return max(low, min(high, value))
 
 
+# Pre-load 010000000 read right to left. The head and tail of the sequence as
+# transmitted (ATSC A/53 Part 2, Data Field Sync) are checked below.
+PN511_HEAD = "00000001011111111100101010101110"
+PN511_TAIL = "000001110"
+
+
 def pn511():
-    bits = [0, 1, 0, 0, 0, 0, 0, 0, 0]
+    bits = [0, 0, 0, 0, 0, 0, 0, 1, 0]
     while len(bits) < 511:
         i = len(bits) - 9
         bits.append(bits[i + 7] ^ bits[i + 6] ^ bits[i + 4] ^ bits[i + 3] ^ bits[i + 1] ^ bits[i])
+    text = "".join(str(bit) for bit in bits)
+    if not (text.startswith(PN511_HEAD) and text.endswith(PN511_TAIL)):
+        raise ValueError("PN511 differs from the transmitted field-sync sequence")
     return bits
 
 
