@@ -386,7 +386,7 @@ When requests meet
    * - a ``RESTART`` during MBIST
      - held until the MBIST exit, whose own restart serves it
    * - MBIST start during input traffic
-     - input words that arrive after the hold reaches the bus domain are dropped; the output stops with the last symbol of the group. After exit the datapath restarts
+     - input words that arrive after the hold reaches the bus domain are dropped; the group ends and the output stops with its last symbol, as at a restart. After exit the datapath restarts
    * - Test-Logic-Reset during an MBIST run
      - ``RUN`` falls, the run stops, and the exit handshake and a datapath restart follow
    * - ``rst_n`` during an MBIST run

@@ -169,7 +169,7 @@ Let ``p(m)`` be the position of symbol ``m`` in its segment (0 to 831, with 0 th
      -
      - none (decision-directed)
 
-The PN511 sequence is that of the ATSC field sync, generator ``x^9 + x^7 + x^6 + x^4 + x^3 + x + 1`` with pre-load ``010000000``. In this design its bits are ``a(0) .. a(510)``, with ``a(0) .. a(8)`` the pre-load read left to right and ``a(i+9) = a(i+7) xor a(i+6) xor a(i+4) xor a(i+3) xor a(i+1) xor a(i)``. The bit order against the sequence printed in the ATSC standard has not been checked here, because no copy of the standard was read. The PN63 sequences and the mode symbols of the field-sync segment are not used for training, since the middle PN63 changes polarity from field to field.
+The PN511 sequence is that of the ATSC field sync (ATSC A/53 Part 2, Data Field Sync), generator ``x^9 + x^7 + x^6 + x^4 + x^3 + x + 1`` with pre-load ``010000000``. In this design its bits are ``a(0) .. a(510)`` in the order of transmission, with ``a(0) .. a(8)`` the pre-load read right to left (0 0 0 0 0 0 0 1 0) and ``a(i+9) = a(i+7) xor a(i+6) xor a(i+4) xor a(i+3) xor a(i+1) xor a(i)``. The sequence therefore begins ``0000 0001 0111 1111 1100 1010 1010 1110`` and ends ``0 0000 1110``, as transmitted. The PN63 sequences and the mode symbols of the field-sync segment are not used for training, since the middle PN63 changes polarity from field to field.
 
 Symbol 0 of the group is the first symbol of the field-sync segment on which the group started (`Deskew and alignment`_). The scheduler then counts ``p`` modulo 832 and segments modulo 313, so every 313th segment after it is taken as a field sync.
 
@@ -460,7 +460,7 @@ MBIST writes through the A BIST pins and reads through the B BIST pins, both clo
 Entry:
 
 #. The host writes ``RUN = 1`` through the TAP. The request crosses to the core.
-#. The sequencer sends a hold to every branch's write side. The hold is synchronized into the bus domain, where it forces ``A_MEN`` low, and it is acknowledged back. The read scheduler stops and ``B_MEN`` goes low. Every branch's read and write gates are held open, so a branch disabled by configuration is tested too.
+#. The sequencer sends a hold to every branch's write side. The hold is synchronized into the bus domain, where it forces ``A_MEN`` low, and it is acknowledged back. The read scheduler stops and ``B_MEN`` goes low. The group ends, and the equalizer is cleared in the same way as at a restart, so that nothing of the slot in progress is sent after the exit. Every branch's read and write gates are held open, so a branch disabled by configuration is tested too.
 #. When every acknowledge has come, or 64 core cycles have passed (``in_clk`` stopped, so port A sees no edge), both memory enables have been low for a cycle and the sequencer sets ``A_BIST_EN`` and ``B_BIST_EN``. A timed-out entry sets the status flag ``NO_BUS_CLOCK``.
 #. March C- runs on branch 0's two macros together, then branches 1, 2 and 3, so that at most two macros are active at once. Each read is compared with its expected word, and a mismatch sets the macro's fail flag.
 #. ``DONE`` is set. The status holds until exit.

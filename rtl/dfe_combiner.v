@@ -42,6 +42,7 @@ module dfe_combiner #(
   localparam integer CENTRE_TAP_DEFAULT = 2 * (FFE_TAPS / 4);
   localparam [4:0] CENTRE_TAP_RESET = CENTRE_TAP_DEFAULT[4:0];
   localparam [15:0] CENTRE_VALUE_RESET = 16'h1000;
+  localparam [8:0] PN_PRELOAD = 9'b010000000;      // a(0) .. a(8) = 0 0 0 0 0 0 0 1 0, a(0) in bit 0
 
   // PHASE AND SLOT HISTORY
   reg [3:0] phase;
@@ -177,7 +178,7 @@ module dfe_combiner #(
       reference_positive <= 1'b0;
       reference_marker <= 1'b0;
     end else if (phase == 4'd9) begin
-      pn_state <= (reference_position == 10'd3) ? 9'b000000010 : pn_next;
+      pn_state <= (reference_position == 10'd3) ? PN_PRELOAD : pn_next;
       reference_valid <= in_group && in_segment && (sync_group || pn_range);
       reference_positive <= sync_group ? (reference_position == 10'd0 || reference_position == 10'd3) : pn_state[0];
       reference_marker <= in_group && in_segment && (reference_position == 10'd0 || (slot_field && sync_group));

@@ -32,7 +32,7 @@ module dfe_deskew_read (
   localparam READ_WORD   = 2'd2;
   localparam READ_CHECK  = 2'd3;
 
-  localparam [8:0] PN_PRELOAD = 9'b000000010;      // a(0) .. a(8) = 0 1 0 0 0 0 0 0 0, a(0) in bit 0
+  localparam [8:0] PN_PRELOAD = 9'b010000000;      // a(0) .. a(8) = 0 0 0 0 0 0 0 1 0, a(0) in bit 0
 
   function [10:0] gray_to_binary;
     input [10:0] gray;

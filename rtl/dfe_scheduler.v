@@ -71,6 +71,7 @@ module dfe_scheduler (
   wire       start_slot = decision && slot_ready && !hold && (|slot_set);
   wire [3:0] members_next = start_slot ? slot_set : staying;
   wire       group_ends = group_running && !(|members_next);
+  wire       mbist_start = mbist_active && !read_hold;
 
   // GROUP START
   // Without a group the next segment index is 0 and every aligned branch should hold
@@ -152,7 +153,9 @@ module dfe_scheduler (
   end
 
   // SLOT TIMING
-  // A restart, or the end of a group, clears the datapath with two enabled cycles.
+  // A restart, the end of a group and the start of an MBIST run each clear the
+  // datapath with two enabled cycles, so that no state of a stopped slot acts
+  // when the datapath runs again.
   always @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       dp_enable <= 1'b0;
@@ -161,7 +164,7 @@ module dfe_scheduler (
       in_slot <= 1'b0;
       phase <= 4'd0;
       phase_last <= 1'b0;
-    end else if (restart || (group_ends && !mbist_active)) begin
+    end else if (restart || mbist_start || (group_ends && !mbist_active)) begin
       dp_enable <= 1'b1;
       dp_clear <= 1'b1;
       clear_first <= 1'b1;
