@@ -118,7 +118,7 @@ Pads are listed along each side, west and east from south to north, north and so
      - IOVDD, ``out_symbol[0]`` to ``out_symbol[3]``, ``out_clk``, ``out_symbol[4]`` to ``out_symbol[7]``, ``out_valid``, ``out_sync``, VSS, VDD, IOVSS
    * - south
      - 14
-     - IOVDD, VDD, VSS, ``rst_n``, ``test_mode``, ``scan_en``, ``core_clk``, ``tck``, ``tms``, ``tdi``, ``tdo``, VSS, VDD, IOVSS
+     - IOVDD, VDD, VSS, ``rst_n``, ``test_mode``, ``scan_en``, ``core_clk``, ``tck``, ``tdo``, ``tms``, ``tdi``, VSS, VDD, IOVSS
    * - north
      - 14
      - IOVDD, VDD, VSS, ``scan_in[0]`` to ``scan_in[3]``, ``scan_out[3]`` to ``scan_out[0]``, VSS, VDD, IOVSS

@@ -1,4 +1,5 @@
 source flow/settings.tcl
+source flow/tdo_launch.tcl
 set_thread_count $thread_count
 
 foreach lib [dict get $corner_libs slow] {
@@ -49,6 +50,16 @@ if {$timing_driven} {
   lappend placement_args -timing_driven
 }
 global_placement {*}$placement_args
+
+# TDO LAUNCH
+# The tdo pad takes 3.4 ns of the 5 ns between the falling edge of tck and the
+# next rising edge, on which the next device samples tdo. Its flop and clock
+# inverter go between the tck and tdo pads, and the clock tree stage feeds the
+# inverter from the pad ahead of the tree.
+lassign [tdo_launch_cells $block] tdo_flop tdo_inverter
+lassign [tdo_launch_location $block] x y
+$tdo_inverter setLocation $x $y
+$tdo_flop setLocation $x $y
 
 # DESIGN REPAIR
 # Synthesis leaves one tie cell per constant; each load gets its own near it.

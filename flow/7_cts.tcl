@@ -1,5 +1,6 @@
 source flow/settings.tcl
 source flow/test_controls.tcl
+source flow/tdo_launch.tcl
 set_thread_count $thread_count
 
 foreach corner {slow fast} {
@@ -596,6 +597,30 @@ foreach mux {u_core.u_in_clock_mux.u_cell u_core.u_div4_clock_mux.u_cell} {
   $pin disconnect
   $pin connect [[$feed findITerm X] getNet]
 }
+detailed_placement
+
+# TDO LAUNCH CLOCK
+# The tdo flop's clock inverter takes tck from the pad net ahead of the tree,
+# since the tdo pad leaves little of the half period. The flop then launches
+# a tree's insertion earlier than the TAP registers that feed it, which have
+# half a period to reach it. A tree buffer left without loads goes too.
+set tck_root [[[$block findInst u_pad_tck] findITerm p2c] getNet]
+lassign [tdo_launch_cells $block] tdo_flop tdo_inverter
+set pin [$tdo_inverter findITerm A]
+set net [$pin getNet]
+$pin disconnect
+$pin connect $tck_root
+while {$net ne $tck_root && [llength [$net getITerms]] == 1} {
+  set driver [[$net getFirstOutput] getInst]
+  set input [[$driver findITerm A] getNet]
+  puts "removed [$driver getName], which drove only the tdo flop's clock"
+  odb::dbInst_destroy $driver
+  odb::dbNet_destroy $net
+  set net $input
+}
+lassign [tdo_launch_location $block] x y
+place_at $tdo_inverter $x $y
+place_at $tdo_flop $x $y
 detailed_placement
 
 # LATENCY BALANCING

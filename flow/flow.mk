@@ -111,7 +111,7 @@ $(SCAN_DB): $(FLOW_STAMPS)/scan.md5
 
 # PLACEMENT
 $(FLOW_STAMPS)/place.md5: FORCE $(SCAN_DB)
-	$(call stamp,flow/5_place.tcl $(FLOW_SETTINGS) $(SDC_FILES) $(SCAN_DB))
+	$(call stamp,flow/5_place.tcl flow/tdo_launch.tcl $(FLOW_SETTINGS) $(SDC_FILES) $(SCAN_DB))
 
 $(PLACE_DB): $(FLOW_STAMPS)/place.md5
 	$(call run_stage,5_place,env STAGE_INPUT=$(SCAN_DB) STAGE_OUTPUT=$@ REPORT_DIR=$(FLOW_REPORTS) $(OPENROAD_STAGE) flow/5_place.tcl)
@@ -135,7 +135,7 @@ $(PLACE_REPORT): $(FLOW_STAMPS)/place_report.md5
 
 # CLOCK TREE
 $(FLOW_STAMPS)/cts.md5: FORCE $(CHAINS_DB)
-	$(call stamp,flow/7_cts.tcl flow/test_controls.tcl $(FLOW_SETTINGS) $(SDC_FILES) $(CHAINS_DB))
+	$(call stamp,flow/7_cts.tcl flow/test_controls.tcl flow/tdo_launch.tcl $(FLOW_SETTINGS) $(SDC_FILES) $(CHAINS_DB))
 
 $(CTS_DB): $(FLOW_STAMPS)/cts.md5
 	$(call run_stage,7_cts,env STAGE_INPUT=$(CHAINS_DB) STAGE_OUTPUT=$@ REPORT_DIR=$(FLOW_REPORTS) $(OPENROAD_STAGE) flow/7_cts.tcl)

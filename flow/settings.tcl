@@ -47,7 +47,7 @@ set utilization_target 56.0            ;# percent, standard cells and SRAMs over
 set utilization_band 4.0               ;# percent below the target that still counts as near
 set west_pads {u_pad_iovdd_west u_pad_vss_west in_data[0] in_data[1] in_data[2] in_data[3] in_data[4] in_data[5] in_clk in_data[6] in_data[7] in_data[8] in_data[9] in_data[10] in_data[11] u_pad_vdd_west u_pad_iovss_west}
 set east_pads {u_pad_iovdd_east out_symbol[0] out_symbol[1] out_symbol[2] out_symbol[3] out_clk out_symbol[4] out_symbol[5] out_symbol[6] out_symbol[7] out_valid out_sync u_pad_vss_east u_pad_vdd_east u_pad_iovss_east}
-set south_pads {u_pad_iovdd_south u_pad_vdd_south_0 u_pad_vss_south_0 rst_n test_mode scan_en core_clk tck tms tdi tdo u_pad_vss_south_1 u_pad_vdd_south_1 u_pad_iovss_south}
+set south_pads {u_pad_iovdd_south u_pad_vdd_south_0 u_pad_vss_south_0 rst_n test_mode scan_en core_clk tck tdo tms tdi u_pad_vss_south_1 u_pad_vdd_south_1 u_pad_iovss_south}
 set north_pads {u_pad_iovdd_north u_pad_vdd_north_0 u_pad_vss_north_0 scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_out[3] scan_out[2] scan_out[1] scan_out[0] u_pad_vss_north_1 u_pad_vdd_north_1 u_pad_iovss_north}
 set east_south_pads {out_symbol[0] out_symbol[1] out_symbol[2] out_symbol[3] out_clk out_symbol[4] out_symbol[5] out_symbol[6] out_symbol[7] out_valid out_sync}
 set io_fillers {sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000 sg13g2_Filler1000 sg13g2_Filler400 sg13g2_Filler200}

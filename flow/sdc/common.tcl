@@ -88,13 +88,13 @@ if {$sdc_mode eq "shift"} {
 }
 
 # TAP
-set_input_delay {*}[port_clock tck] -max 40.0 [get_ports {tdi tms}]
-set_input_delay {*}[port_clock tck] -min 0.0 [get_ports {tdi tms}]
-
-# tdo leaves on the falling edge of tck and the tester strobes it on the next
-# falling edge, so its budget counts against the falling edge.
-set_output_delay {*}[port_clock tck -clock_fall] -max 45.0 [get_ports tdo]
-set_output_delay {*}[port_clock tck -clock_fall] -min 0.0 [get_ports tdo]
+# As in IEEE 1149.1, tdi and tms are driven on the falling edge of tck and
+# sampled on the rising edge, and tdo leaves on the falling edge and is
+# sampled by the next device on the following rising edge.
+set_input_delay {*}[port_clock tck -clock_fall] -max 40.0 [get_ports {tdi tms}]
+set_input_delay {*}[port_clock tck -clock_fall] -min 0.0 [get_ports {tdi tms}]
+set_output_delay {*}[port_clock tck] -max 45.0 [get_ports tdo]
+set_output_delay {*}[port_clock tck] -min 0.0 [get_ports tdo]
 
 # SCAN PORTS
 # Outside test_mode scan_in and scan_out are gated by test_mode and stay
