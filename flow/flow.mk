@@ -82,8 +82,10 @@ gds: $(FINAL_GDS)
 final: $(FINAL_ODB) $(FINAL_GDS)
 
 # SYNTHESIS
+# Synthesis reads only the RTL files that design.json lists, so a change to
+# its bench section does not restart the flow. The stamp names each file.
 $(FLOW_STAMPS)/synth.md5: FORCE
-	$(call stamp,flow/1_synth.tcl $(FLOW_SETTINGS) $(DESIGN_JSON) $(RTL_FILES))
+	$(call stamp,flow/1_synth.tcl $(FLOW_SETTINGS) $(RTL_FILES))
 
 $(SYNTH_NETLIST): $(FLOW_STAMPS)/synth.md5
 	$(call run_stage,1_synth,env STAGE_OUTPUT=$@ REPORT_DIR=$(FLOW_REPORTS) RTL_FILES="$(RTL_FILES)" yosys -c flow/1_synth.tcl)
