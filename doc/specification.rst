@@ -144,12 +144,12 @@ The two fixed latencies define which coefficients are used:
 
 The soft symbol is ``sat8((y(n) + 2^15) >>> 16)``, 16 LSB per level step, so that +7 is sent as +56.
 
-At a datapath restart every FFE coefficient is zero except ``c(b, CENTRE_TAP) = CENTRE_VALUE`` in every branch, every FBF coefficient is zero, every sample and decision register is zero, and no error is pending. A branch that joins a running group starts with all its coefficients and samples at zero, so that it fades in through adaptation without a step in the output.
+At a datapath restart every FFE coefficient is zero except ``c(b, CENTRE_TAP) = CENTRE_VALUE`` in every branch, every FBF coefficient is zero, every sample register is zero, decisions from before the restart count as ``d = 0`` (no feedback and no update), and no error is pending. A branch that joins a running group starts with all its coefficients and samples at zero, so that it fades in through adaptation without a step in the output.
 
 Training reference and delay of the centre tap
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-With the centre tap at the even index ``CENTRE_TAP``, the main path of an ideal channel gives ``y(n) = CENTRE_VALUE x(2n - CENTRE_TAP) / 16384``, which is the content of symbol ``n - D`` with ``D = CENTRE_TAP / 2``. The training reference and the output sync marker of ``y(n)`` are therefore those of symbol ``n - D``. Only even centre taps are accepted (bit 0 of ``CENTRE_TAP`` is ignored), one ``D`` serves all branches, and ``D`` changes only at a restart.
+With the centre tap at the even index ``CENTRE_TAP``, the main path of an ideal channel gives ``y(n) = CENTRE_VALUE x(2n - CENTRE_TAP) / 16384``, which is the content of symbol ``n - D`` with ``D = CENTRE_TAP / 2``. The training reference and the output sync marker of ``y(n)`` are therefore those of symbol ``n - D``. Only even centre taps are accepted (bit 0 of ``CENTRE_TAP`` is ignored), one ``D`` serves all branches, and ``D`` changes only when the equalizer is cleared.
 
 Let ``p(m)`` be the position of symbol ``m`` in its segment (0 to 831, with 0 the first segment sync symbol) and let ``F(m)`` be true when the segment is a field-sync segment. Symbols with ``m < 0`` have no reference. For ``y(n)``, with ``m = n - D``:
 
@@ -236,6 +236,8 @@ The write pointer crosses to the read side in Gray code. The pointer that crosse
 
 The FIFO is full when the write pointer is 1,024 words past the release pointer. A word that arrives at a full FIFO is dropped, the branch's sticky overflow flag is set, and the read side is sent back to searching.
 
+The release pointer follows the read position one word a cycle. The read position is ``H`` while the branch is aligned, the next word that the group takes while it runs, and while it searches, the first word of the segment under test (the search position when no candidate is open). A running branch therefore overflows once its write pointer is 1,024 words past its read position as the write side last saw it. A searching branch reads far faster than words arrive, so its read position stays within about one candidate (132 words) of the write position. It overflows only in the first cycles after its read position has jumped to the write position from a nearly full FIFO, before the first steps of the release pointer have crossed to the write side.
+
 Branch states
 ~~~~~~~~~~~~~
 
@@ -260,7 +262,7 @@ Branch states
 
 The sign of a symbol for the correlation is the sign bit of ``sample_odd + sample_even`` (an 11-bit sum). A data segment matches by chance about once in 10^12 tries at this threshold. While a branch searches or is aligned, an overflow sends it back to searching from the current write position.
 
-An aligned branch moves its hold position on by one segment (``H := H + 832``, ``q := q + 1``) when the word at ``H + 832`` has arrived and carries ``sync``, only while a group is running and ``q`` is behind the group's next segment index. With no group running, an aligned branch keeps ``q = 0``. A word at ``H + 832`` without ``sync`` sends the branch back to searching.
+An aligned branch moves its hold position on by one segment (``H := H + 832``, ``q := q + 1``) when the word at ``H + 832`` has arrived and carries ``sync``, only while a group is running and ``q`` differs from the group's next segment index. With no group running, an aligned branch keeps ``q = 0``. A word at ``H + 832`` without ``sync`` sends the branch back to searching.
 
 Port B reads
 ~~~~~~~~~~~~
@@ -294,9 +296,9 @@ A check read is issued in the aligned state only, and at most once for each hold
 The group
 ~~~~~~~~~
 
-- At a restart the group is empty. It starts when every enabled branch is aligned with ``q = 0``, or earlier when the first branch to align has seen 964 more words arrive, and it then takes in the branches that are aligned with ``q = 0`` at that moment. The others join later, so a dead antenna cannot stop the output of the others.
+- At a restart the group is empty. It starts when every enabled branch is aligned with ``q = 0``, or earlier when the FIFO of any branch aligned with ``q = 0`` holds 964 words from its hold position ``H``, and it then takes in the branches that are aligned with ``q = 0`` at that moment. The others join later, so a dead antenna cannot stop the output of the others.
 - The group counts its segments modulo 313, from 0 at its start. A branch that aligns while the group runs joins at the first boundary of a group segment whose index equals its own ``q``. If at a group boundary of index ``t`` an aligned branch has ``q = t - 1`` (it is behind), the running branches hold at that boundary until its next segment start arrives, at most the 964 words already budgeted. If any running branch's FIFO reaches 964 words while it holds, the join is abandoned, the joining branch goes back to searching, and the group goes on.
-- A branch is dropped from the group and sent back to searching when its ``sync`` check fails, its FIFO overflows, or its FIFO stays empty for 132 symbol periods (1,452 cycles) while the group waits for it. The drop sets its sticky flag. The group goes on with the others. When the last branch leaves, the group is empty again, the equalizer is cleared as at a restart (with ``CENTRE_TAP`` and ``CENTRE_VALUE`` as they are at that moment), and a new group starts as above.
+- A branch is dropped from the group and sent back to searching when its ``sync`` check fails, its FIFO overflows, or its FIFO stays empty for 132 symbol periods (1,452 cycles) while the group waits for it. The word that fails the sync check is not summed. The drop sets its sticky flag. The group goes on with the others. When the last branch leaves, the group is empty again, the equalizer is cleared as at a restart (with ``CENTRE_TAP`` and ``CENTRE_VALUE`` as they are at that moment), and a new group starts as above. A branch that is aligned with ``q`` other than 0 then goes back to searching.
 - A branch that is disabled leaves the group at the next slot boundary and is gated off.
 
 A branch that joins is summed from the first symbol of the segment on which it joins. Its coefficients and samples are zero at that point, as `Equalizer arithmetic`_ states.
@@ -443,7 +445,7 @@ Resets
      - equalizer state, scheduler group and deskew alignment of every branch, with the bus side still capturing
      - one configuration word
 
-The 400 ns of ``rst_n`` cover three edges of ``tck``, the slowest clock, with margin. Its assertion clears every flip-flop at once, so no handshake can be left half done. On release each domain leaves reset two of its own clock edges after ``rst_n`` rises, in any order. To keep the ports from accepting transfers while the logic behind them is in reset:
+The 400 ns of ``rst_n`` cover three edges of ``tck``, the slowest clock, with margin. Its assertion clears every flip-flop at once, so no handshake can be left half done. On release each domain leaves reset two rising edges of its own clock after ``rst_n`` rises, in any order. To keep the ports from accepting transfers while the logic behind them is in reset:
 
 - The bus receiver starts framing only after its own reset ends, and a deskew write side writes only while its branch enable, synchronized from the core domain, is set. Enables are zero until the core leaves reset, so no word enters a FIFO before the read side can take it.
 - The TAP leaves reset in Test-Logic-Reset with IDCODE selected, and its MBIST run request is zero, so the core sees no request until the host scans one in.
@@ -463,7 +465,7 @@ Entry:
 #. The sequencer sends a hold to every branch's write side. The hold is synchronized into the bus domain, where it forces ``A_MEN`` low, and it is acknowledged back. The read scheduler stops and ``B_MEN`` goes low. The group ends, and the equalizer is cleared in the same way as at a restart, so that nothing of the slot in progress is sent after the exit. Every branch's read and write gates are held open, so a branch disabled by configuration is tested too.
 #. When every acknowledge has come, or 64 core cycles have passed (``in_clk`` stopped, so port A sees no edge), both memory enables have been low for a cycle and the sequencer sets ``A_BIST_EN`` and ``B_BIST_EN``. A timed-out entry sets the status flag ``NO_BUS_CLOCK``.
 #. March C- runs on branch 0's two macros together, then branches 1, 2 and 3, so that at most two macros are active at once. Each read is compared with its expected word, and a mismatch sets the macro's fail flag.
-#. ``DONE`` is set. The status holds until exit.
+#. ``DONE`` is set. ``DONE``, ``FAIL`` and ``NO_BUS_CLOCK`` keep their values after the exit until the next run starts, and ``ACTIVE`` falls at the exit.
 
 Exit, when the host writes ``RUN = 0`` or the TAP is reset: the BIST enables fall with both memory enables low, the hold is released and its acknowledge falls (or the same 64-cycle time-out passes), and a datapath restart follows, because the FIFOs then hold March data. Exit may be requested at any point of a run; the run then stops at once.
 
