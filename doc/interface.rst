@@ -258,7 +258,7 @@ Registers are 16 bits, in the core domain, written only by configuration words. 
      -
      - ``CLEAR_STATUS``: writing 1 clears every sticky status flag
 
-Bits that are not listed are ignored. ``CENTRE_TAP`` and ``CENTRE_VALUE`` are used only when the equalizer is cleared: at a restart, and when the last branch leaves the group. ``STEP`` and the ``CONTROL`` adaptation bits apply from the next slot. A change of ``BRANCH_EN`` applies from the next slot boundary: a branch that is switched off leaves the group there; a branch that is switched on starts searching.
+Bits that are not listed are ignored. ``CENTRE_TAP`` and ``CENTRE_VALUE`` are used only when the equalizer is cleared: at a restart, and when the last branch leaves the group. ``rst_n`` clears the equalizer with their reset values, so a value written after ``rst_n`` takes effect at the next clear. A change of ``STEP`` or of a ``CONTROL`` adaptation bit applies to the decision and error of symbol ``n``, and to the updates by ``e(n)``, when it lands before slot ``n + 1`` reads it. That is phase 7 for ``TRAIN_EN`` and ``DD_EN``, and phase 8 for ``STEP``, ``FFE_ADAPT`` and ``FBF_ADAPT`` (specification, Symbol schedule). A change of ``BRANCH_EN`` applies from the next slot boundary: a branch that is switched off leaves the group there; a branch that is switched on starts searching.
 
 Status
 ~~~~~~
@@ -366,7 +366,7 @@ MBIST status
    * - [10]
      - ``NO_BUS_CLOCK``: the entry acknowledge timed out
 
-``FAIL`` and ``NO_BUS_CLOCK`` are captured only while the synchronized ``DONE`` is high, and read as zero otherwise, because they are held stable only then. They keep their values until the next run starts.
+``FAIL`` and ``NO_BUS_CLOCK`` are captured only while the synchronized ``DONE`` is high, and read as zero otherwise, because they are held stable only then. ``DONE``, ``FAIL`` and ``NO_BUS_CLOCK`` keep their values after the exit until the next run starts, and ``ACTIVE`` falls at the exit.
 
 A run takes about 21,000 core cycles after entry. The host writes ``RUN = 1``, polls ``MBIST_STATUS`` until ``DONE``, reads the result and writes ``RUN = 0``. The datapath then restarts, and every branch realigns at its next field sync.
 
@@ -385,6 +385,8 @@ When requests meet
      - the register is written at once. A restart uses ``CENTRE_TAP`` and ``CENTRE_VALUE`` as they are when it starts
    * - a ``RESTART`` during MBIST
      - held until the MBIST exit, whose own restart serves it
+   * - an input word written while a restart takes effect (up to 20 core cycles after the end of the ``RESTART`` word's slot), or during an MBIST exit before its restart
+     - whether the read side searches it is free. Either way the branch aligns at a later field sync
    * - MBIST start during input traffic
      - input words that arrive after the hold reaches the bus domain are dropped; the group ends and the output stops with its last symbol, as at a restart. After exit the datapath restarts
    * - Test-Logic-Reset during an MBIST run
