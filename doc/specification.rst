@@ -419,7 +419,7 @@ Crossings
      - held data, qualified by a synchronized done flag
    * - chip status flags
      - core, tck
-     - one two-flop synchronizer per flag (each flag is independent and slow)
+     - one two-flop synchronizer per flag, so flags that change together may be captured from different cycles (interface specification, Status)
    * - ``rst_n``
      - pad, every domain
      - asynchronous assertion, release by the domain's own reset synchronizer

@@ -73,7 +73,7 @@ reason = "levels between the core and bus domains that stay put for many cycles:
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_core.u_tap.mbist_run", "u_core.u_mbist.active", "u_core.u_mbist.done", "u_core.u_config.chip_status"]
-reason = "MBIST request from the TAP, and levels and independent status flags back to the TAP, each on its own synchronizer"
+reason = "MBIST request from the TAP, and MBIST levels and chip status flags back to the TAP, one two-flop synchronizer per bit. Status flags that change together (GROUP, RUNNING, ALIGNED) may be captured from different cycles, as the interface specification allows in Status"
 
 [[crossing]]
 scheme = "qualified"
