@@ -91,7 +91,7 @@ Second reading
    * - 13
      - Four branches are enabled and branch 3 has a dead antenna. Lockstep waited for every enabled branch to hold a field sync, so nothing was read, the other FIFOs overflowed and no symbol was ever sent. A branch that fades while joining could also hold a running group without limit.
      - high
-     - The group starts with the aligned branches once the first of them has seen 964 more words arrive. A join is abandoned when a running branch reaches 964 words while it holds.
+     - The group starts with the aligned branches once every enabled branch is aligned, or earlier once the FIFO of any of them holds 964 words from its hold position. A join is abandoned when a running branch reaches 964 words while it holds.
      - ``field``: a dead antenna enabled beside three good ones, the group started by the 964-word rule
    * - 14
      - A branch in lockstep loses 100 symbols in a fade and resumes. The group then combines symbol n of the others with symbol n+100 of that branch, and no rule drops it because nothing overflowed and the gap was under 132 symbols.
@@ -101,7 +101,7 @@ Second reading
    * - 15
      - With the centre tap at k = 10, y(n) carries symbol n - 5, but the training reference and ``out_sync`` followed the word read in slot n, five symbols early, so training pulled the main tap towards k = 0.
      - high
-     - The reference and the marker of y(n) are those of symbol n - D, with D half the centre tap index. Only even centre taps are accepted, and D changes only at a restart.
+     - The reference and the marker of y(n) are those of symbol n - D, with D half the centre tap index. Only even centre taps are accepted, and D changes only when the equalizer is cleared.
      - ``workload`` (centre tap 10), bit exact against the model, which applies D, and ``out_sync`` positions
    * - 16
      - While every slot is idle after power-up, the two framings of a two-clock slot both show four idle words, so a receiver released in mid-slot frames one clock off and loses the first configuration word.

@@ -164,7 +164,7 @@ The worst slack of each port group per mode is in ``build/reports/timing_summary
 Reset
 -----
 
-``rst_n`` is low active and must be held low for at least 400 ns (specification, Resets). Each domain leaves reset two of its own clock edges after ``rst_n`` rises, in any order, and the first cycle after that may carry a transfer. The outputs ``out_valid`` and ``out_sync`` are low and ``out_symbol`` is zero from the start of reset, and ``out_clk`` is low during reset.
+``rst_n`` is low active and must be held low for at least 400 ns (specification, Resets). Each domain leaves reset two rising edges of its own clock after ``rst_n`` rises, in any order, and the first cycle after that may carry a transfer. The outputs ``out_valid`` and ``out_sync`` are low and ``out_symbol`` is zero from the start of reset, and ``out_clk`` is low during reset.
 
 - There is no TRST. The TAP is reset by ``rst_n`` or by five rising edges of ``tck`` with ``tms`` high.
 - After reset every branch is disabled and the equalizer waits for configuration words on the input bus (interface specification, Registers).

@@ -258,7 +258,7 @@ Registers are 16 bits, in the core domain, written only by configuration words. 
      -
      - ``CLEAR_STATUS``: writing 1 clears every sticky status flag
 
-Bits that are not listed are ignored. ``CENTRE_TAP`` and ``CENTRE_VALUE`` are used only when the equalizer is cleared: at a restart, and when the last branch leaves the group. ``rst_n`` clears the equalizer with their reset values, so a value written after ``rst_n`` takes effect at the next clear. A change of ``STEP`` or of a ``CONTROL`` adaptation bit applies to the decision and error of symbol ``n``, and to the updates by ``e(n)``, when it lands before slot ``n + 1`` reads it. That is phase 7 for ``TRAIN_EN`` and ``DD_EN``, and phase 8 for ``STEP``, ``FFE_ADAPT`` and ``FBF_ADAPT`` (specification, Symbol schedule). A change of ``BRANCH_EN`` applies from the next slot boundary: a branch that is switched off leaves the group there; a branch that is switched on starts searching.
+Bits that are not listed are ignored. ``CENTRE_TAP`` and ``CENTRE_VALUE`` are used only when the equalizer is cleared: at a restart, when the last branch leaves the group, and at an MBIST start, whose exit restarts the datapath again. ``rst_n`` clears the equalizer with their reset values, so a value written after ``rst_n`` takes effect at the next clear. A change of ``STEP`` or of a ``CONTROL`` adaptation bit applies to the decision and error of symbol ``n``, and to the updates by ``e(n)``, when it lands before slot ``n + 1`` reads it. That is phase 7 for ``TRAIN_EN`` and ``DD_EN``, and phase 8 for ``STEP``, ``FFE_ADAPT`` and ``FBF_ADAPT`` (specification, Symbol schedule). A change of ``BRANCH_EN`` applies from the next slot boundary: a branch that is switched off leaves the group there; a branch that is switched on starts searching.
 
 Status
 ~~~~~~
