@@ -31,9 +31,9 @@ Plan review
      - A clock mux puts ``div4_clk`` on ``core_clk`` in ``test_mode``, with lockup latches where a chain crosses trees and a ``shift`` timing mode.
      - scan shift simulation through every chain on the final netlist
    * - 4
-     - ``tdo`` cannot meet 45 ns against the rising edge of ``tck``: a falling-edge launch leaves 5 ns for a path of at least 5.2 ns at slow.
+     - ``tdo`` leaves on the falling edge of ``tck`` and the next device samples it on the rising edge, so 5 ns remain after the 45 ns budget. Its pad alone takes 3.4 ns at slow into 5 pF, and a launch flip-flop on the ``tck`` tree, 300 um from the pad, took 5.73 ns in all.
      - high
-     - ``tdo`` stays on the falling edge, and its 45 ns output delay counts against the falling edge on which the tester strobes it. 16 mA pad.
+     - The 45 ns counts against that rising edge in every mode. The ``tdo`` pad sits beside ``tck``, and the launch flip-flop between them is clocked from the ``tck`` pad ahead of the tree. The 16 mA pad is kept, since the 30 mA pad is slower into 5 pF.
      - sign-off timing in every mode, ``tdo`` port budget
    * - 5
      - A branch enabled in mid-traffic or losing lock waits up to a field for its field sync while the others overflow within 18 to 95 us.

@@ -130,11 +130,11 @@ The constraints of every mode assume the board conditions below. They come from 
      -
      - 0 ns, 13.5 ns
    * - ``tdi``, ``tms``
-     - rising edge of ``tck``
+     - falling edge of ``tck``
      - 0 ns, 40 ns
      -
    * - ``tdo``
-     - falling edge of ``tck``
+     - rising edge of ``tck``, after the falling edge that launches it
      -
      - 0 ns, 45 ns
    * - ``scan_in`` (shift)

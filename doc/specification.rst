@@ -580,9 +580,12 @@ Timing budgets
    * - east outputs
      - 16.8 ns half period of ``out_clk`` less 13.5 ns
      - launch on the ``div4_clk`` edge opposite the forwarded edge, matched 16 mA pads
+   * - ``tdi``, ``tms``
+     - 50 ns half period less 40 ns, from the falling edge of ``tck`` on which they are driven to the rising edge that samples them
+     - capture flip-flops on the ``tck`` tree
    * - ``tdo``
-     - 100 ns less 45 ns, against the falling edge of ``tck``
-     - launched on the falling edge as IEEE 1149.1 requires, and strobed by the tester on the next falling edge. Against the rising edge only 5 ns would remain for a path of at least 5.2 ns at slow
+     - 50 ns half period less 45 ns, from the falling-edge launch to the next rising edge of ``tck``, on which the next device samples it
+     - 16 mA pad (3.4 ns at slow into 5 pF). The ``tdo`` pad sits beside ``tck``, and the launch flip-flop between them is clocked from the ``tck`` pad ahead of the tree
    * - scan
      - 30 ns of setup room at 50 ns
      - hold delay on ``scan_in``
