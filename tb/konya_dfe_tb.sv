@@ -32,6 +32,10 @@ module konya_dfe_tb;
   localparam bit [31:0] NOISE_SALT  = 32'h9E3779B9;
   localparam bit [31:0] VIRUS_SALT  = 32'h85EBCA6B;
 
+  // FIELD-SYNC PN511 AS TRANSMITTED (ATSC A/53 PART 2, DATA FIELD SYNC)
+  localparam bit [31:0] PN511_HEAD = 32'b0000_0001_0111_1111_1100_1010_1010_1110;   // a(0) in bit 31
+  localparam bit [8:0]  PN511_TAIL = 9'b0_0000_1110;                                 // a(502) in bit 8
+
   // REGISTERS AND TAP CODES
   localparam bit [7:0] REG_CONTROL      = 8'h00;
   localparam bit [7:0] REG_CENTRE_VALUE = 8'h03;
@@ -1274,6 +1278,8 @@ module konya_dfe_tb;
   // MAIN SEQUENCE
   initial begin : main
     real limit_ns;
+    bit [31:0] pn_head;
+    bit [8:0] pn_tail;
     $timeformat(-9, 1, " ns", 0);
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
@@ -1284,12 +1290,17 @@ module konya_dfe_tb;
     if (stim[0] == 0 || stim[0] > MAX_SECTIONS)
       fail($sformatf("no usable cases for test %s", test_name));
 
-    pn[0] = 1'b0;
-    pn[1] = 1'b1;
-    for (int i = 2; i < 9; i++)
-      pn[i] = 1'b0;
+    // PN511, pre-load 010000000 read right to left
+    for (int i = 0; i < 9; i++)
+      pn[i] = i == 7;
     for (int i = 0; i + 9 < 511; i++)
       pn[i + 9] = pn[i + 7] ^ pn[i + 6] ^ pn[i + 4] ^ pn[i + 3] ^ pn[i + 1] ^ pn[i];
+    for (int i = 0; i < 32; i++)
+      pn_head[31 - i] = pn[i];
+    for (int i = 0; i < 9; i++)
+      pn_tail[8 - i] = pn[502 + i];
+    if (pn_head != PN511_HEAD || pn_tail != PN511_TAIL)
+      fail($sformatf("PN511 begins %b and ends %b, not as transmitted", pn_head, pn_tail));
 
     // an edge on rst_n, so that the asynchronous reset acts at once whatever the start state
     #1 rst_n = 1'b0;
