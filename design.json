@@ -74,7 +74,8 @@
       "+test=config",
       "+test=resets",
       "+test=mbist",
-      "+test=tap"
+      "+test=tap",
+      "+test=train"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1447,6 +1447,37 @@ def run_mbist():
     return run
 
 
+def run_train():
+    run = Run("train")
+    leads = (60, 60, 60, 60)
+
+    # the same stream on every branch at the nominal level, no echo and no noise
+    def transmitted(name, seed):
+        section = Section(name, seed, period=32, leads=leads)
+        for config in section.branches:
+            config["taps"] = [(0, 256)]
+            config["noise"] = 0
+        section.horizon_slots = 3000
+        section.required = dm.SEGMENT + 100
+        section.final_status = True
+        return section
+
+    # branches enabled after reset, nothing else
+    plain = transmitted("enabled", 901)
+    plain.config(0, dm.CONTROL, 0x000F)
+    plain.status(group_slot(plain, 0, 300))
+    run.play(plain)
+
+    # training alone at the largest steps, so any reference that differs from the
+    # transmitted symbol moves every coefficient
+    run.bench_config(dm.COMMAND, dm.RESTART)
+    trained = transmitted("trained", 902)
+    trained.config(0, dm.CONTROL, 0x00DF)
+    trained.config(4, dm.STEP, 0x00)
+    run.play(trained)
+    return run
+
+
 def run_tap():
     run = Run("tap")
     idle = Section("traffic", 801, period=32, leads=(60, 70, 65, 62))
@@ -1455,7 +1486,7 @@ def run_tap():
     return run
 
 
-RUNS = [run_workload, run_virus, run_skew, run_field, run_config, run_resets, run_mbist, run_tap]
+RUNS = [run_workload, run_virus, run_skew, run_field, run_config, run_resets, run_mbist, run_tap, run_train]
 
 
 def main():

@@ -1143,6 +1143,21 @@ module konya_dfe_tb;
     end
   endtask
 
+  // Reset twice. From an all-zero start in simulation the first rst_n makes no edge on the synchronized
+  // resets, so flip-flops behind a closed clock gate keep their start values. The second reset, after
+  // every reset synchronizer has filled with ones, clears them as the level does on the die.
+  task automatic test_train();
+    aligned_reset();
+    #300;
+    aligned_reset();
+    start_after_reset(0);
+    run_section(0, 200000.0);
+    send_config(config_word(REG_COMMAND, 16'h0001));
+    wait_slots(12);
+    start_section(1);
+    run_section(1, 200000.0);
+  endtask
+
   task automatic test_tap();
     bit [63:0] captured;
     bit [63:0] pattern;
@@ -1330,6 +1345,7 @@ module konya_dfe_tb;
       "resets": test_resets();
       "mbist":  test_mbist();
       "tap":    test_tap();
+      "train":  test_train();
       default:  fail($sformatf("unknown test %s", test_name));
     endcase
 

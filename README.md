@@ -55,7 +55,7 @@ The project needs the installed tools of its machine: `signoff` (the project's s
 | command | what it does |
 |---|---|
 | `make ci` | the test command: lock, design, bench, mutants and coverage through `signoff`, the flow through placement, `signoff run --early` on the placed database, and the floorplan check with its failing case |
-| `make bench` | the eight bench runs on the RTL through `signoff` |
+| `make bench` | the nine bench runs on the RTL through `signoff` |
 | `make model` | the reference model's self-test, and a check that `tests/cases/` is what `model/gen_cases.py` writes |
 | `make place` | synthesis, floorplan, power grid, scan flops and placement, each stage redone only when the content of its inputs changes |
 | `make place_report` | placed timing at the slow corner in every mode |
