@@ -1444,6 +1444,13 @@ def run_mbist():
     section.final_status = True
     section.horizon_slots = 1200
     run.play(section)
+
+    # replayed once for each MBIST start in the slot phase sweep
+    run.bench_config(dm.COMMAND, dm.RESTART)
+    section = Section("slot_phase", 707, period=32, leads=leads)
+    section.required = 40
+    section.horizon_slots = 1000
+    run.play(section)
     return run
 
 

@@ -48,6 +48,8 @@ module konya_dfe_tb;
   localparam bit [31:0] IDCODE_VALUE    = 32'h1DFE4001;
 
   localparam real IN_QUARTER = 20.8333 / 4.0;
+  localparam int  STOP_CYCLES = 60;                // RUN = 1 update to the last symbol of the group
+  localparam int  MBIST_OFFSET = 32;               // first RUN = 1 update after the reference, core cycles
   localparam real RESET_NS   = 400.0;
 
   // PORTS
@@ -560,14 +562,32 @@ module konya_dfe_tb;
   always @(posedge rst_n)
     reset_done = 1'b1;
 
+  // OUTPUT SPACING AND THE STOP AT AN MBIST START
+  real symbol_time = 0.0;
+  int  symbol_spacing [4];                         // core cycles before each of the last four symbols, latest first
+  int  symbol_total = 0;
+  bit  output_stopped = 1'b0;
+  real update_dr_time = 0.0;                       // the last entry into Update-DR
+  int  update_dr_symbols = 0;                      // symbols sent before it
+  event symbol_tick;
+
   // In test mode every clock gate is open and the datapath runs free, so only functional mode sends symbols
   always @(posedge out_clk) begin
     if (rst_n && reset_done && !finished && !test_mode) begin
       if ((^{out_valid, out_sync, out_symbol}) === 1'bx)
         fail("output port unknown after reset");
-      else if (out_valid)
+      else if (out_valid && output_stopped)
+        fail($sformatf("out_valid with symbol %0d, %0.1f core cycles after the last Update-DR, after the output had stopped at an MBIST start",
+                       $signed(out_symbol), ($realtime - update_dr_time) / core_period));
+      else if (out_valid) begin
         take_output({out_sync, out_symbol});
-      else if (out_sync)
+        for (int i = 3; i > 0; i--)
+          symbol_spacing[i] = symbol_spacing[i - 1];
+        symbol_spacing[0] = int'(($realtime - symbol_time) / core_period);
+        symbol_time = $realtime;
+        symbol_total++;
+        -> symbol_tick;
+      end else if (out_sync)
         fail("out_sync high without out_valid");
       else if (out_symbol != last_symbol)
         fail("out_symbol changed between symbols");
@@ -640,6 +660,10 @@ module konya_dfe_tb;
         fail("tms low while the TAP may still be in reset");
     end else begin
       tap_state <= tap_next(tap_state, tms);
+      if (tap_next(tap_state, tms) == UPD_DR) begin
+        update_dr_time = $realtime;
+        update_dr_symbols = symbol_total;
+      end
     end
   end
 
@@ -1043,6 +1067,14 @@ module konya_dfe_tb;
     tap_claim();
     mbist_write(1'b1);
     tap_release();
+
+    // nothing leaves after the stop until section 2 runs
+    fork
+      begin
+        #(update_dr_time + STOP_CYCLES * core_period - $realtime);
+        output_stopped = 1'b1;
+      end
+    join_none
     wait_slots(200);
     send_config(config_word(REG_COMMAND, 16'h0001));
     tap_claim();
@@ -1053,6 +1085,7 @@ module konya_dfe_tb;
     mbist_wait(1, 1'b0, 20000.0, status);
     tap_release();
     wait_slots(20);
+    output_stopped = 1'b0;
     start_section(2);
     run_section(2, 200000.0);
 
@@ -1141,6 +1174,84 @@ module konya_dfe_tb;
       start_section(5);
       run_section(5, 200000.0);
     end
+
+    // started in traffic at eleven consecutive core cycles of a slot, and once more at the first phase
+    for (int offset = MBIST_OFFSET; offset < MBIST_OFFSET + 12; offset++)
+      mbist_start_at(6, offset);
+  endtask
+
+  // MBIST start at a chosen core cycle after a reference symbol, with an exit a few hundred
+  // core cycles later. Nothing may leave once the output has stopped.
+  int phase_symbols [11] = '{default: -1};        // symbols sent after RUN = 1, by slot phase
+
+  task automatic mbist_start_at(input int section, input int offset);
+    bit [31:0] status;
+    bit unused;
+    real reference;
+    real target;
+    real run_update;
+    int  first_after;
+    int  sent;
+    int  waited;
+    string pattern;
+
+    send_config(config_word(REG_COMMAND, 16'h0001));
+    wait_slots(12);
+    start_section(section);
+    run_section(section, 200000.0);
+
+    // RUN = 1 shifted in, held in Pause-DR
+    tap_claim();
+    tap_ir_checked(IR_MBIST_CTRL);
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    tap_step(1'b1, 1'b1, unused);
+    tap_step(1'b0, 1'b0, unused);
+
+    // The reference is the symbol that ends the short spacing (8 core cycles) of the out_clk
+    // pattern, after four back-to-back slots. It leaves a fixed number of cycles after its slot.
+    waited = 0;
+    do begin
+      @(symbol_tick);
+      waited++;
+      if (waited > 8)
+        fail("no steady out_valid pattern to time the MBIST start against");
+    end while (symbol_spacing[0] != 8 || symbol_spacing[0] + symbol_spacing[1] + symbol_spacing[2] + symbol_spacing[3] != 44);
+    reference = symbol_time;
+    pattern = $sformatf("%0d %0d %0d %0d", symbol_spacing[3], symbol_spacing[2], symbol_spacing[1], symbol_spacing[0]);
+    target = reference + (offset + 0.5) * core_period;
+
+    // Exit2-DR, then Update-DR on a rising edge of tck that the stretched low phase puts on the target
+    @(negedge tck);
+    #1;
+    tck_stretch = target - ($realtime - 1.0) - 150.0;
+    if (tck_stretch < 0.0)
+      fail("MBIST start offset too short for the TAP");
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b1, 1'b0, unused);
+    run_update = update_dr_time;
+    first_after = update_dr_symbols;
+    tap_step(1'b0, 1'b0, unused);
+    if (run_update < target - 0.01 || run_update > target + 0.01)
+      fail($sformatf("RUN = 1 update at %0t, missed its target %0t", run_update, target));
+
+    // the output stops with the last symbol of the group
+    #(run_update + STOP_CYCLES * core_period - $realtime);
+    output_stopped = 1'b1;
+    sent = symbol_total - first_after;
+    tap_sync();
+    tap_idle(12);
+    mbist_write(1'b0);
+    $display("MBIST start %0.1f core cycles after an out_valid spaced %s: slot phase %0d of 11, %0d symbol(s) after RUN = 1, RUN = 0 %0d core cycles later",
+             offset + 0.5, pattern, offset % 11, sent, int'((update_dr_time - run_update) / core_period));
+    if (phase_symbols[offset % 11] >= 0 && phase_symbols[offset % 11] != sent)
+      fail("two MBIST starts at one slot phase sent different numbers of symbols");
+    phase_symbols[offset % 11] = sent;
+    mbist_wait(1, 1'b0, 20000.0, status);
+    tap_release();
+    wait_slots(20);
+    output_stopped = 1'b0;
   endtask
 
   // Reset twice. From an all-zero start in simulation the first rst_n makes no edge on the synchronized
