@@ -610,6 +610,18 @@ set pin [$tdo_inverter findITerm A]
 set net [$pin getNet]
 $pin disconnect
 $pin connect $tck_root
+
+# The input pad's falling edge slows with its load (1.44 ns at slow on the
+# tree's root wire in run M, 1.1 ns unloaded), so the rest of the tck tree
+# moves behind a buffer at the pad.
+set box [[[$block findInst u_pad_tck] findITerm p2c] getBBox]
+set tck_buffer [clock_buffer [$db findMaster $cts_leaf_buffer] tck_pad_buffer \
+  [expr {([$box xMin] + [$box xMax]) / 2}] [[$block getCoreArea] yMin] $tck_root]
+foreach iterm [$tck_root getITerms] {
+  if {[$iterm isOutputSignal] || [$iterm getInst] in [list $tdo_inverter $tck_buffer]} continue
+  $iterm disconnect
+  $iterm connect [[$tck_buffer findITerm X] getNet]
+}
 while {$net ne $tck_root && [llength [$net getITerms]] == 1} {
   set driver [[$net getFirstOutput] getInst]
   set input [[$driver findITerm A] getNet]
