@@ -1,4 +1,5 @@
 source flow/settings.tcl
+source flow/board_load.tcl
 set_thread_count $thread_count
 
 # One corner a session, since a generated clock's latency mixes the corners
@@ -25,6 +26,7 @@ foreach mode $modes {
   define_scene ${mode}_$corner -mode $mode -liberty [dict get $corner_libs $corner] {*}$parasitics
   sta::set_cmd_scene [sta::find_scene ${mode}_$corner]
   set_propagated_clock [all_clocks]
+  set_board_load
 }
 
 source $platform_dir/setRC.tcl

@@ -1,4 +1,5 @@
 source flow/settings.tcl
+source flow/board_load.tcl
 set_thread_count 4
 
 # One corner a session, as in the flow's own timing report.
@@ -33,6 +34,7 @@ foreach mode $modes {
   define_scene ${mode}_$corner -mode $mode -liberty [dict get $corner_libs $corner] -spef $spef
   sta::set_cmd_scene [sta::find_scene ${mode}_$corner]
   set_propagated_clock [all_clocks]
+  set_board_load
 }
 
 set report [open $report_file w]
@@ -72,11 +74,22 @@ foreach mode $modes {
 
 # WORST PATHS
 # The summary lines come from the report itself, so a path that the report
-# does not show as expected fails here.
+# does not show as expected fails here. The worst setup path that ends inside
+# the die is reported as well, since a port budget may be the worst.
 foreach mode $modes {
   set scene ${mode}_$corner
-  foreach {check delay} {setup max hold min} {
-    set path_end [lindex [find_timing_paths -scenes $scene -path_delay $delay -sort_by_slack -group_path_count 1] 0]
+  foreach {check delay} {setup max core_setup max hold min} {
+    if {$check eq "core_setup"} {
+      set path_end ""
+      foreach candidate [find_timing_paths -scenes $scene -path_delay max -sort_by_slack -group_path_count 100] {
+        if {![llength [get_ports -quiet [get_full_name [get_property $candidate endpoint]]]]} {
+          set path_end $candidate
+          break
+        }
+      }
+    } else {
+      set path_end [lindex [find_timing_paths -scenes $scene -path_delay $delay -sort_by_slack -group_path_count 1] 0]
+    }
     if {$path_end eq ""} {
       lappend problems "$mode $check: no path"
       continue

@@ -96,16 +96,17 @@ foreach mode $modes {
 }
 
 # WORST PATHS
-puts $out "\nWORST PATHS, SETUP AT SLOW AND HOLD AT FAST (ns; clock latency at the start and end registers)"
+puts $out "\nWORST PATHS, SETUP AT SLOW AND HOLD AT FAST (ns; clock latency at the start and end registers;"
+puts $out "core_setup is the worst setup path that ends on a register or SRAM pin)"
 foreach mode $modes {
-  foreach {check corner} {setup slow hold fast} {
+  foreach {check corner} {setup slow core_setup slow hold fast} {
     set line [lindex [lines path $check $mode $corner] 0]
     if {$line eq ""} {
       fail "$mode $check $corner: no worst path"
       continue
     }
     lassign $line - - - - slack - launch - capture - skew start end
-    puts $out [format "%-6s %-5s slack %7s  launch %6s capture %6s skew %6s" $mode $check $slack $launch $capture $skew]
+    puts $out [format "%-6s %-10s slack %7s  launch %6s capture %6s skew %6s" $mode $check $slack $launch $capture $skew]
     puts $out "       from $start"
     puts $out "       to   $end"
   }
