@@ -31,10 +31,10 @@ Plan review
      - A clock mux puts ``div4_clk`` on ``core_clk`` in ``test_mode``, with lockup latches where a chain crosses trees and a ``shift`` timing mode.
      - scan shift simulation through every chain on the final netlist
    * - 4
-     - ``tdo`` leaves on the falling edge of ``tck`` and the next device samples it on the rising edge, so 5 ns remain after the 45 ns budget. Its pad alone takes 3.4 ns at slow into 5 pF, and a launch flip-flop on the ``tck`` tree, 300 um from the pad, took 5.73 ns in all.
+     - ``tdo`` leaves on the falling edge of ``tck`` and the next device samples it on the rising edge, so 5 ns remain after the 45 ns budget. Its pad alone takes 3.6 ns at slow into 5 pF, and the ``tck`` input pad's falling edge at least 1.1 ns more.
      - high
-     - The 45 ns counts against that rising edge in every mode. The ``tdo`` pad sits beside ``tck``, and the launch flip-flop between them is clocked from the ``tck`` pad ahead of the tree. The 16 mA pad is kept, since the 30 mA pad is slower into 5 pF.
-     - sign-off timing in every mode, ``tdo`` port budget
+     - The 45 ns counts against that rising edge in every mode. The ``tdo`` pad sits beside ``tck``, and the launch flip-flop between them is clocked from the ``tck`` pad ahead of the tree. The 16 mA pad is kept, since the 30 mA pad is slower into 5 pF. The path still takes 5.42 ns at slow and misses by 0.674 ns (run N), which stands open.
+     - sign-off timing in every mode, ``tdo`` port budget; open in ``signoff/pending``
    * - 5
      - A branch enabled in mid-traffic or losing lock waits up to a field for its field sync while the others overflow within 18 to 95 us.
      - medium

@@ -107,7 +107,7 @@ Clocks
      - 29.7 MHz (``core_clk`` divided by four)
      - forwarded to the decoder, low during reset
 
-``core_clk``, ``in_clk`` and ``tck`` are asynchronous to each other. In ``test_mode`` the bus and divided domains run on ``core_clk``, so ``out_clk`` then carries ``core_clk`` itself. Clock insertion from the ``core_clk`` pad and skew per mode and corner are in ``build/reports/timing_summary.txt`` (CORE CLOCK FROM THE PAD). The specification's limits are 3.5 ns and 0.6 ns. Every mode meets them on run L at every corner: at slow the skew is 0.380 ns in functional use and MBIST and 0.449 ns in scan shift. The shift timing of the timing report is taken with this tree and propagated clocks, and it passes.
+``core_clk``, ``in_clk`` and ``tck`` are asynchronous to each other. In ``test_mode`` the bus and divided domains run on ``core_clk``, so ``out_clk`` then carries ``core_clk`` itself. Clock insertion from the ``core_clk`` pad and skew per mode and corner are in ``build/reports/timing_summary.txt`` (CORE CLOCK FROM THE PAD). The specification's limits are 3.5 ns and 0.6 ns. Every mode meets them on run N at every corner: at slow the insertion is 3.089 ns and the skew 0.334 ns in functional use and MBIST, and 3.125 ns and 0.464 ns in scan shift. The shift timing of the timing report is taken with this tree and propagated clocks, and it passes.
 
 Board timing and load
 ---------------------
@@ -159,7 +159,7 @@ The constraints of every mode assume the board conditions below. They come from 
 - ``rst_n`` has no setup or hold requirement. It is asserted asynchronously and only its path to each synchronizer is bounded on the die.
 - ``test_mode`` and ``scan_en`` are static in each mode (0 and 0 in functional use and MBIST, 1 and 1 in scan shift) and have no timing.
 
-The worst slack of each port group per mode is in ``build/reports/timing_summary.txt`` (PORT BUDGETS).
+The worst slack of each port group per mode is in ``build/reports/timing_summary.txt`` (PORT BUDGETS). Every budget is met except that of ``tdo``, which misses by 0.674 ns at slow in every mode (run N). ``tdo`` is valid 5.42 ns after the falling edge of ``tck`` at the pads, of which the ``tck`` input pad's falling edge takes 1.3 ns on the 1 ns board edge and the ``tdo`` pad 3.6 ns into 5 pF. With the 0.25 ns of uncertainty, 44.33 ns of the 45 ns remain for the board and the next device's setup.
 
 Reset
 -----
