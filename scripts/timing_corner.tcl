@@ -223,13 +223,29 @@ foreach mode {func mbist} {
 }
 
 # SLEW, CAPACITANCE AND FANOUT
-puts $report "\nSLEW, CAPACITANCE AND FANOUT (worst item of each mode)"
+# The pads' board-side pins drive the 5 pF board load, above their Liberty
+# limits but inside their delay tables, and sign-off holds them to the tables
+# as listed pins, so the worst item is taken among the other pins.
+puts $report "\nSLEW, CAPACITANCE AND FANOUT (worst item of each mode, the pads' board-side pins left out)"
 foreach mode $modes {
   set scene [sta::find_scene ${mode}_$corner]
-  set text [capture {report_check_types -scenes $scene -max_slew -max_capacitance -max_fanout -no_line_splits -digits 3}]
+  set text [capture {report_check_types -scenes $scene -max_slew -max_capacitance -max_fanout -max_count 100 -no_line_splits -digits 3}]
   foreach {kind title} {slew "max slew" capacitance "max capacitance" fanout "max fanout"} {
-    if {![regexp "$title\\s*\\n\\s*\\nPin\[^\\n\]*\\n-+\\n(\[^\\n\]+)" $text -> line]} {
+    if {![regexp "$title\\s*\\n\\s*\\nPin\[^\\n\]*\\n-+\\n(.*)" $text -> rows]} {
       lappend problems "$mode $kind: no worst item in the report"
+      continue
+    }
+    set line ""
+    foreach row [split $rows \n] {
+      if {[string trim $row] eq ""} continue
+      if {![regexp {\((MET|VIOLATED)\)$} $row]} break
+      if {![string match */pad [lindex $row 0]]} {
+        set line $row
+        break
+      }
+    }
+    if {$line eq ""} {
+      lappend problems "$mode $kind: no worst item in the report off the pads' board-side pins"
       continue
     }
     # OpenSTA leaves the slack column empty on a fanout over its limit (run J:
