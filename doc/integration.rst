@@ -62,8 +62,8 @@ Power
 The power-virus bench run (every branch on, full-scale uncorrelated samples, maximum step sizes, every SRAM at its full rate) is the highest-power case and is the one the grid is signed off on.
 
 - ``make ir-report`` writes the virus power breakdown at typical (1.2 V, 25 C) with the extracted typical parasitics of the final layout to ``build/reports/ir/ir_report.txt`` (POWER BREAKDOWN), split into clock, sequential, combinational, SRAM macros and pads.
-- Run L's sign-off power check read 89.89 mW on the virus run, pads included (run record Delay cells within reach of their drivers: trial V and run L, section Sign-off).
-- ``make power-runs`` measures every bench run on the final netlist at typical with the extracted typical parasitics, each from its own activity. On run L the virus drew 85.88 mW of core power, the workload 76.24 mW and MBIST 28.44 mW (same record, section Own scripts).
+- Run P's sign-off power check read 89.01 mW on the virus run, pads included (run record Transmitted PN511, the MBIST stop and the TAP budget edges: runs M and N, section Run P).
+- ``make power-runs`` measures every bench run on the final netlist at typical with the extracted typical parasitics, each from its own activity. On run P the virus drew 85.06 mW of core power, the workload 75.65 mW, the training run 66.02 mW and MBIST 29.15 mW (same record and section).
 
 The pad cells draw most of their own power from IOVDD, which is not counted against the core rails.
 
@@ -75,8 +75,8 @@ The specification's limit is 24 mV of static drop per core rail at 1.25 times th
 - STATIC DROP gives the worst and average drop per rail at the virus power and at 1.25 times.
 - WORST POINT gives the location of the worst pin, the cells under it and the cells that draw most around it.
 - CURRENT FROM EACH CORE SUPPLY PAD gives the current per pad, which is what a package model needs for its bond wires.
-- SIGN-OFF IR CHECK sets the sign-off figure beside our own. Run L's sign-off ir check passed at 4.09 mV on each rail at the virus power, with ideal supplies at the pads (run record Delay cells within reach of their drivers: trial V and run L, section Sign-off).
-- On run L our own check read 7.28 mV on VDD and 6.26 mV on VSS at 1.25 times the virus power.
+- SIGN-OFF IR CHECK sets the sign-off figure beside our own. Run P's sign-off ir check passed at 4.26 mV on VDD and 3.98 mV on VSS at the virus power, with ideal supplies at the pads (same record and section).
+- On run P our own check read 9.13 mV on VDD and 6.11 mV on VSS at 1.25 times the virus power.
 
 A board or package drop comes on top of these figures, since they take each pad as an ideal source.
 
@@ -174,7 +174,7 @@ Scan
 
 Scan is entered with ``test_mode`` and ``scan_en`` both high and shifts at 20 MHz on ``core_clk``. In ``test_mode`` every clock gate is open, the bus and divided domains run on ``core_clk`` and every synchronized reset follows ``rst_n``, which is held high while shifting. ``scan_in`` is ignored and ``scan_out`` is held low while ``test_mode`` is low. The TAP is not scanned.
 
-Chain lengths are those of run L, read from ``build/flow/reports/scan_chains.txt``:
+Chain lengths are those of run N, read from ``build/flow/reports/scan_chains.txt``:
 
 .. list-table::
    :header-rows: 1
@@ -186,11 +186,11 @@ Chain lengths are those of run L, read from ``build/flow/reports/scan_chains.txt
    * - 0
      - ``scan_in[0]``
      - ``scan_out[0]``
-     - 1,850
+     - 1,851
    * - 1
      - ``scan_in[1]``
      - ``scan_out[1]``
-     - 1,851
+     - 1,850
    * - 2
      - ``scan_in[2]``
      - ``scan_out[2]``
@@ -276,7 +276,8 @@ Views
 Open items
 ----------
 
-The row of ``signoff/pending`` and the project's own open items on run L:
+The rows of ``signoff/pending`` and the project's own open items on run N:
 
+- ``tdo`` misses its 45 ns output budget by 0.674 ns at slow in every mode (Board timing and load).
 - The sign-off routing check's top_layer item counts the 40 signal bond pads on TopMetal2 as signal routing above Metal5. It is a fault of the tool, and our own floorplan check finds no routed signal wire above Metal5.
-- The flow's own timing report counts 9 loads on the ECO buffer ``fanout20408`` against Liberty's fanout limit of 8; one of them is an antenna diode. Sign-off's electrical check counts its eight logic loads and passes.
+- The flow's own timing report counts 9 loads on the buffer ``fanout20424`` against Liberty's fanout limit of 8. Six of them are antenna diodes, and sign-off's electrical check counts its three logic loads and passes.

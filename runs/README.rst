@@ -216,3 +216,43 @@ One row per flow run that decided something. Setup figures are at the slow corne
      - 0 (every rule passes)
      - 955,586 (55.93% with SRAMs)
      - delay-cell-reach.rst
+   * - M
+     - 5f6255b, clean checkout and empty ``build/``
+     - ECO database and extraction (fill stopped); ``tdo`` path and timing summary by hand
+     - own report -0.821 (``tdo``, every mode), +0.355 ending inside the die
+     - -0.821
+     - +0.035 (flow, fast)
+     - 0
+     - 0 (detailed route)
+     - not measured
+     - tap-budget-edges.rst
+   * - T, Q
+     - f237f58's clock tree (T), and one buffer per core quadrant ahead of the taps (Q, dropped); clock tree stage on run M's placement
+     - clock tree
+     - T: ``tdo`` -0.734 (placement estimates; M -0.906); Q: balancing target 3.368 ns (M 3.354)
+     -
+     -
+     - not routed
+     - not routed
+     - not measured
+     - tap-budget-edges.rst
+   * - N
+     - f237f58, clean checkout and empty ``build/``
+     - GDS with seal ring and fill; every own script, views, pin list; its sign-off run stopped during DRC, since run P repeats it
+     - own report -0.674 (``tdo``, every mode), +0.190 ending inside the die (func)
+     - -0.674
+     - +0.042 (flow, fast)
+     - 0
+     - 0 (detailed route)
+     - 955,732 (55.93% with SRAMs)
+     - tap-budget-edges.rst
+   * - P
+     - 54094fe, clean checkout on a copy of run N's ``build/flow`` (nothing rebuilt); release 1.3
+     - whole sign-off run, recorded in ``signoff.csv``; every own script, views, pin list, reports
+     - sign-off -0.674 (``tdo``, every mode); +0.190 ending inside the die (func)
+     - -0.674
+     - +0.042 (sign-off)
+     - 0
+     - 0 (every rule passes)
+     - 955,732 (55.93% with SRAMs)
+     - tap-budget-edges.rst
