@@ -30,7 +30,7 @@ Outline, frozen at RTL freeze from the area measured on run B's routed database:
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | throughput | 11.0 core cycles per symbol or fewer | 11.0 | bench `+test=workload`, P, 54094fe |
-| size | about 32,000 cells (estimate); planned about 41,000 at `FFE_TAPS = 16` | 40,928 cells at synthesis (sign-off count), 54,029 in the final netlist with the clock tree, repair, scan lockups and antenna cells | N, f237f58 |
+| size | about 32,000 cells (estimate); planned about 41,000 at `FFE_TAPS = 16` | 40,928 cells at synthesis (sign-off count), 54,029 in the final netlist with the clock tree, repair, scan lockups and antenna cells | N, f237f58; counted by sign-off in P, 54094fe |
 | setup, slow corner, 5% OCV, 250 ps | 0 ns or better in every mode | **-0.674 ns on `tdo`** (sign-off `output_setup`, every mode; open in `signoff/pending`); every path that ends on a register or SRAM pin +0.190 ns in `func` and `mbist`, +0.200 ns in `shift` (timing summary) | P, 54094fe; summary at f9f92d6 |
 | TAP budgets | `tdi` and `tms` 40 ns in, `tdo` 45 ns out | `tdi` +8.077 ns, `tms` +6.803 ns; `tdo` -0.674 ns, so 44.33 ns of the 45 ns remain for the board | P, 54094fe |
 | hold, slow and fast | 0 ns or better | +0.042 ns (sign-off, fast, every mode) | P, 54094fe |
